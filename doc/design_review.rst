@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reading concrete cases through it step by step. A second reading added R13 to
+R16. Each row gives the failing case, its severity, the fix now in the design
+and the test or run that covers it. "Open" in the last column means that the
+test or run is not built yet. Such items are listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At offset 0 a select leads its word by 10 cycles at tile 0 and by 3 at
+       tile 7, so a fixed select schedule picks the right lane at one
+       position in eight.
+     - high
+     - Each port's select passes a select offset line of ``D - R`` cycles. The
+       lead is ``D + 4`` everywhere.
+     - bench run ``test=arrival``
+   * - R2
+     - Release at cycle 0 raises ``proc_sync_done`` at ``t + 2``. A one-cycle
+       drop of every request then shows the spine a second barrier that
+       tiles 1 to 7 never reached.
+     - high
+     - Requests pass an ``S`` delay before the AND chain, releases an ``R``
+       delay after it.
+     - bench run ``test=barrier``
+   * - R3
+     - ``spine_down`` lane 3 with valid 0 and data 0xDEADBEEF reaches
+       ``proc_rx`` with nonzero data.
+     - medium
+     - The head zeroes data with valid 0 at the spine entry register.
+     - bench run ``test=invalid_lanes``, zero-data assertion at every output
+   * - R4
+     - A scan load toggles the sequencer flop that drives ``pwr_col_enable``
+       and switches the tile rail off during test.
+     - high
+     - ``scan_mode`` holds the rail enable, tile clock enable, force-zero
+       release and clamp enables at their powered values. No head gate
+       touches scan signals or ``clk`` to the tiles.
+     - bench run ``test=scan_mode``; scan shift simulation on the final
+       netlist (open)
+   * - R5
+     - A write from 3 to 4 during traffic can be sampled as 7 by the
+       exchange domain, and a register-port reset moves every arrival.
+     - high
+     - The exchange copy loads only while the tiles are held in reset. Writes
+       above ``D - 7`` are refused.
+     - bench runs ``test=offset_write`` and ``test=register_reset``;
+       ``crossings``
+   * - R6
+     - A power-up 20 ns after a power-down finds ``pwr_col_good`` still high
+       and opens the clamps while the rail is falling.
+     - high
+     - The column is off only after ``pwr_col_good`` is seen low, and a
+       power-up starts only from ``OFF``. Cold reset starts in ``RAMP_DOWN``.
+     - bench run ``test=power_cycle`` with a regulator model
+   * - R7
+     - Stale words leave the offset lines after a reset, and tile 7 is still
+       in reset when the head opens the clamps.
+     - high
+     - Every entry is written with zero in reset. Reset lasts 16 cycles and
+       the clamps open 40 cycles after the release.
+     - bench runs ``test=exchange_reset`` and ``test=power_cycle``;
+       ``gatesim``; four-state power cycle (open)
+   * - R8
+     - Casing the column clock gate off in ``coloff`` leaves every tile pin
+       unclocked, so ``check_setup`` is not clean.
+     - medium
+     - ``coloff`` cases only the clamp and force-zero enables.
+     - sign-off ``constrained`` in ``coloff``
+   * - R9
+     - One source point per bump and a 1.6% column share put the column's
+       drop over its limit.
+     - high
+     - 0.5% in the tile and 2.5% at the column at 1.25 times peak power,
+       locked as 0.4% and 2.0%. Each bump is modelled as points under its
+       pad.
+     - sign-off ``ir`` at both levels (open)
+   * - R10
+     - A head tree matched at SS runs 44 ps early at FF, and the 1,062
+       head-to-tile-0 nets miss hold.
+     - medium
+     - The head hangs on a ninth trunk branch with the tiles' cells and
+       wire length. Missing margin is added on the head side.
+     - flat hold at FF (open)
+   * - R11
+     - RVT trunk repeaters take about 350 ps, which with the tile tree
+       exceeds 595 ps.
+     - medium
+     - LVT is the primary threshold voltage at both levels.
+     - trunk latency in STA at the first column floorplan
+   * - R12
+     - The ``cells`` limits are twice the planned sizes and would pass an
+       overfull tile.
+     - medium
+     - None to the limit. ``OFFSET_DEPTH`` is set for the count nearest
+       27,000 and utilization is checked on the placed tile.
+     - synthesis cell count, floorplan check
+   * - R13
+     - ``reg_rst_n`` alone resets the sequencer to off, which drops the rail
+       of a running column and its processor tiles.
+     - high
+     - The sequencer, ``power_request`` and ``COLUMN_OFFSET`` are reset only
+       when both resets are asserted together.
+     - bench run ``test=register_reset``
+   * - R14
+     - The exchange copy of the offset loads while the register changes and
+       captures 7 from a write of 3 to 4.
+     - high
+     - The offset crosses by a four-phase handshake with the value held
+       stable, and the tile reset is released only 16 quiet cycles after the
+       last copy.
+     - bench run ``test=offset_write``; ``crossings`` (qualified)
+   * - R15
+     - ``pwr_col_good`` is treated as synchronous to ``reg_clk`` and feeds
+       several sequencer bits directly.
+     - high
+     - ``pwr_col_good`` passes a synchronizer before any sequencer logic and
+       is listed as asynchronous.
+     - ``crossings``; bench regulator model asynchronous to both clocks
+   * - R16
+     - The up-bus hold margin leaves out the skew between the lane ``L``
+       register of one tile and the lane ``L + 4`` register of the next.
+     - medium
+     - The tile's bus input budgets include the tile tree skew.
+     - flat timing of two abutted tiles (open)

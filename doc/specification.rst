@@ -1,0 +1,244 @@
+Cullman-XEQ specification
+=========================
+
+Cullman-XEQ is the exchange column of a bulk-synchronous training processor.
+One column serves 32 processor tiles. Eight identical exchange tiles
+(``xeq_tile``) are stacked under a column head, and the top level
+(``xeq_column``) joins them. Words move up from the processors to the chip's
+exchange spine and down from the spine to any processor, 32 words a cycle each
+way at 1.0 GHz (1.024 Tb/s per direction). The chip carries 46 columns. The
+tiles sit on a switched rail (``VDD_COL``) that a board regulator turns off
+when a job leaves the column idle. The head stays on ``VDD`` for the spine,
+the barrier and the register port.
+
+What is seen at the ports and registers is specified in the interface
+description (Cullman-XEQ interface). This document covers the structure,
+floorplan, clocking, power and test of the implementation, and derives its
+main sizes and margins.
+
+Levels
+------
+
+=============== ================================================ ================== ============
+Level           Contents                                         Modes              Planned cells
+=============== ================================================ ================== ============
+``xeq_tile``    bus stages, offset lines, receive crossbar,      ``func``,          27,000
+                port registers, barrier chain                    ``shift``
+``xeq_column``  head logic (flat) and eight hardened tiles       ``func``,          10,000 (head)
+                ``u_tile_0`` (next to the head) to ``u_tile_7``  ``shift``,
+                                                                 ``coloff``
+=============== ================================================ ================== ============
+
+The tile is a hardened partition with its own sign-off configuration, LEF,
+Liberty and GDS. The column is the top.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+=========== ========= ======================== ============ ==============================
+Clock       Port      ``func`` and ``coloff``  ``shift``    Domain
+=========== ========= ======================== ============ ==============================
+``clk``     ``clk``   1.000 ns                 10.0 ns      buses, tiles, spine registers,
+                                                            barrier, clamps, column control
+``reg_clk`` ``reg_clk`` 5.000 ns               10.0 ns      register port, power sequencer
+=========== ========= ======================== ============ ==============================
+
+The clocks are asynchronous. Uncertainty is 30 ps for setup and 8 ps for hold
+in every mode. ``func`` is normal operation with ``scan_enable`` = 0 and
+``scan_mode`` = 0. ``shift`` is scan shift at 100 MHz on both clocks with
+``scan_enable`` = 1 and ``scan_mode`` = 1. ``coloff`` times the head with the
+tiles unpowered: the clamp and force-zero enables are held closed by case
+analysis, and the column clock gate is left free so that the tile pins stay
+clocked and constrained.
+
+Pipeline
+--------
+
+``D`` is ``OFFSET_DEPTH``, the depth of every offset line (12). ``off`` is
+the active column offset (0 to ``D - 7``), ``t`` the tile position (0 to 7)
+and ``S = R = off + 7 - t`` the send and receive delays of a tile.
+
+=================== ======= ==================================================================
+Stage               Where   Function
+=================== ======= ==================================================================
+port registers      tile    register ``proc_tx`` (data zeroed where valid is 0),
+                            ``proc_rx_select`` and ``proc_sync_req`` of each of the four ports
+send offset line    tile    delay each port's word by ``S``
+select offset line  tile    delay each port's select by ``D - R``
+select decode       tile    one-hot select register, 32 bits a port
+up bus stage        tile    lanes 0 to 3 load the four send words, lane ``L + 4`` loads input
+                            lane ``L``
+down bus stage      tile    all 32 lanes passed down unchanged
+receive crossbar    tile    each port takes any down lane by its one-hot select
+receive offset line tile    delay the crossbar word by ``R``
+receive registers   tile    drive ``proc_rx`` and ``proc_sync_done``
+spine registers     head    ``spine_down`` on entry, with data zeroed where valid is 0, and
+                            ``spine_up`` on exit
+clamps              head    one AND gate on every tile-to-head signal, opened by the column
+                            control
+force-zero gates    head    one AND gate on every head-to-tile signal
+=================== ======= ==================================================================
+
+An offset line is a circular buffer of ``D`` entries with a read multiplexer.
+All lines of a tile share one write pointer. The read pointers are one-hot
+rings that rotate with it, loaded in reset from ``S``, so that each read
+multiplexer is an AND-OR of registered controls. A delay of 0 bypasses the
+storage. Each entry has its own clock gate, enabled in the cycle the entry is
+written. While the tile is in reset every gate is enabled and zero is
+written, so no word stored before a reset can leave after it.
+
+The arrival cycles follow from the stage counts:
+
+================================ ===================================== ==========
+Path                             Register stages                       Cycles
+================================ ===================================== ==========
+``proc_tx`` to ``spine_up``      port, ``S``, ``t + 1`` bus hops, head  ``10 + off``
+``spine_down`` to ``proc_rx``    head, ``t + 1`` hops, crossbar, ``R``, ``11 + off``
+                                 output
+select lead                      port, ``D - R``, decode, then as the   ``D + 4``
+                                 word
+``proc_sync_req`` to spine       port, ``S``, ``t + 1`` hops, head      ``10 + off``
+``spine_sync_done`` to processor head, ``t + 1`` hops, ``R``, output    ``10 + off``
+================================ ===================================== ==========
+
+The down path at offset 0 has 11 register stages to tile 7, one under the
+limit of 12 cycles.
+
+Sizes
+~~~~~
+
+The flip-flop count of a tile follows from the pipeline. Each of the four
+ports has 39 port bits, a 33-bit send line, a 5-bit select line and a 33-bit
+receive line, 32 select-decode bits, a 33-bit crossbar register and 34 output
+bits. The tile adds two 33 x 32 bus stages, two one-bit sync lines and three
+pointer rings of ``D`` bits.
+
+.. code-block:: text
+
+   flip-flops = 4 x (39 + 71 D + 32 + 33 + 34) + 2 x 1056 + 2 D + 3 D + 2 + 5
+              = 2,671 + 289 D            (6,139 at D = 12)
+   clock gates = 13 D                    (156 at D = 12)
+
+``D`` moves the size most. The accepted range is 8 to 14, and ``D`` was set
+to bring the synthesized tile nearest 27,000 cells (see the run records).
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is bit-sliced. The north and south pins are ordered bit-major: for
+each bit ``b`` (0 to 32, valid last) the 32 lanes of ``up_out`` and
+``down_in`` sit side by side, so one lane bit of every lane lies in one
+vertical slice. The crossbar of bit ``b`` then gathers 32 neighbouring inputs,
+the four-lane shift of the up bus stays inside the slice, and only port words
+and selects cross the tile. The south pins repeat the north x positions, so
+stacked tiles join by straight vertical wires.
+
+The north edge carries 2,118 pins (``up_out`` and ``down_in``, 1,056 each,
+two sync bits, ``column_offset`` and ``rst_n``), the south edge 1,987. At
+about 135 um and two tracks between pins on M3 and M5 the north edge has
+about 3,280 sites, so the buses fill 64% of them. The core is sized for 52%
+utilization at about 2.5:1 with the long edges north and south. Ports 0 and 1
+are on the west edge with the position strap and the scan inputs, ports 2 and
+3 on the east edge with the scan outputs. The clock pin is in the middle of
+the tile on M6. Signals route on M1 to M6, and the grid ends on M6 with its
+pins there.
+
+Column
+~~~~~~
+
+The head lies above the tiles, about 30 um tall, with the spine pins on its
+north edge in the tiles' x order, the register port and power controls on its
+west edge, and ``clk`` and ``rst_n`` at its north-west corner. The tiles are
+stacked at one x so their bus pins line up, with channels of at most 10 um
+between them, beside them and under the head. The side channels hold the
+column-level buffers of the processor and tile scan ports, on ``VDD_COL``.
+The column body is a ``VDD_COL`` region and the head a ``VDD`` region. Every
+tile-to-head net meets its clamp as the first cell in the head. Column
+signals use M1 to M7, M7 only above the tiles. M8 and M9 carry the power
+mesh.
+
+Clocking
+--------
+
+The ``clk`` pin is at the head's north-west corner. In the head the column
+clock gate drives a trunk on M7 that reaches the eight tile clock pins through
+a balanced binary tree (column middle, quarters, tile centres), with its
+repeaters placed by script in the channels. The route to each tile pin is
+about 590 um. The head's registers take the clock from a ninth branch of the
+ungated root, built with the same cells and wire length as a tile branch, so
+their latency follows the tiles' at every corner. LVT is the primary
+threshold voltage, so flip-flops and clock buffers are LVT.
+
+=========================== ================= ==============
+Part                        Insertion budget  Skew budget
+=========================== ================= ==============
+column trunk to tile pins   300 ps            20 ps
+tile tree                   250 ps            60 ps
+margin                      45 ps             20 ps
+total (limit)               595 ps            100 ps
+=========================== ================= ==============
+
+Adjacent tiles' down-bus registers sit at the same place in the same tree, so
+a down hop sees only the trunk skew. An up hop joins the lane ``L`` register
+of one tile to the lane ``L + 4`` register of the next, which may hang on
+another leaf, so the tile's up-bus hold budget includes the tile tree skew as
+well. Each tile carries the hold margin of its own hops, sized for the worst
+boundary (tiles 3 and 4, whose clock paths part at the column middle), so the
+column needs no hold buffers on the 2,112 wires of a boundary.
+
+Power
+-----
+
+========= =============================== ============================================
+Rail      Feeds                           Grid
+========= =============================== ============================================
+``VDD``   the head                        M1 rails, head straps, M8 and M9 mesh
+``VDD_COL`` tiles and column body cells   tile grid on M1 to M6, column M8 and M9 mesh
+``VSS``   everything                      both, joined in metal
+========= =============================== ============================================
+
+Bumps lie on a 50 um grid over the column and each rail has its own bumps.
+The static IR-drop limit of 3% at 1.25 times the peak workload's power is
+shared as 0.5% in the tile and 2.5% at the column. Static drop is linear in
+current, so the limits at the workload's own power are 0.4% and 2.0%.
+
+The library has no isolation cells. Each tile-to-head signal therefore passes
+a clamp, an AND gate in the head held closed by an always-on register while
+the column is off, and each head-to-tile signal is forced to zero while the
+tiles are unpowered. The power sequencer runs on ``reg_clk``. The exchange
+side of the start and stop (reset hold, clamp delay, drain) is counted in
+``clk`` cycles by the column control in the head, because those counts are
+specified in ``clk`` cycles.
+
+Crossings
+~~~~~~~~~
+
+============================= ================ ==================================================
+Signal                        To               Scheme
+============================= ================ ==================================================
+``rst_n``                     ``clk``          reset synchronizer
+``rst_n``                     ``reg_clk``      reset synchronizer, for the cold reset
+``reg_rst_n``                 ``reg_clk``      reset synchronizer
+``pwr_col_good``              ``reg_clk``      synchronizer
+column run, column off        ``clk``          synchronizer
+column live, column active    ``reg_clk``      synchronizer
+offset request                ``clk``          synchronizer
+offset acknowledge            ``reg_clk``      synchronizer
+offset value (4 bits)         ``clk``          qualified by the synchronized request, held stable
+                                               by a four-phase handshake
+============================= ================ ==================================================
+
+Test
+----
+
+Every flip-flop is replaced by the kit's scan flip-flop before placement and
+stitched by placement into chains of at most 400 flip-flops, each chain in
+one clock domain and one power domain: 16 chains a tile and 8 in the head (one
+of them on ``reg_clk``). The offset-line clock gates are the kit's ICG behind
+a wrapper, with the test enable on ``scan_enable``. No chain ends on the
+first stage of a synchronizer. While ``scan_mode`` is 1 the head holds the
+rail enable, the tile clock enable, the force-zero release and the clamp
+enables at their powered values.
