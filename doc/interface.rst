@@ -231,9 +231,10 @@ exchange domain:
 #. The head stops forcing its outputs to the tiles to zero, starts the tile
    clock and holds the tiles in reset. The offset in ``COLUMN_OFFSET`` is
    copied into the exchange domain and becomes the active offset.
-#. The tile reset is released 16 cycles after the last change of the active
-   offset. Tile ``t`` leaves reset ``t + 1`` cycles after the head releases
-   it, so tile 7 is the last, 8 cycles later.
+#. The tile reset is released once it has been held for 16 cycles with no
+   offset copy in progress, so a copy that lands during the hold lengthens
+   it. Tile ``t`` leaves reset ``t + 1`` cycles after the head releases it,
+   so tile 7 is the last, 8 cycles later.
 #. The clamps open 40 cycles after the head releases the reset, when tile 7
    has been out of reset for longer than its deepest pipeline. ``column_live``
    then rises.
@@ -257,7 +258,7 @@ head forces zero, every signal from the head to tile 0 is 0. While the tiles
 are off the processor outputs ``proc_rx_data``, ``proc_rx_valid`` and
 ``proc_sync_done`` are unknown. They are driven by the tiles, which share
 their rail with the processor tiles. Words on ``spine_down`` and the
-processor inputs are discarded while the column is not live.
+processor inputs are discarded while the tile behind them is in reset.
 
 Resets
 ------
@@ -276,8 +277,9 @@ Both together       Cold start. Every register is reset. ``power_request`` and `
                     and moves to ``OFF`` as soon as ``pwr_col_good`` is seen at 0, because
                     the rail may still be up from before the reset.
 ``rst_n`` alone     Exchange reset. The head's spine registers are cleared, so ``spine_up`` and
-                    ``spine_sync_req`` are 0 during it. The clamps close and the tiles are reset,
-                    which clears every word in flight and every offset line. The sequencer and
+                    ``spine_sync_req`` are 0 during it. The clamps close and, in a column that is
+                    on, the tile clock keeps running with the tiles held in reset, which clears
+                    every word in flight, every offset line and the processor outputs. The sequencer and
                     the registers keep their state and ``pwr_col_enable`` stays 1. When
                     ``rst_n`` ends, a column that was on restarts as in `Power sequencing`_ and
                     is live again about 60 cycles later, with the offset last written to
@@ -295,11 +297,12 @@ No port accepts a transfer while the logic behind it is in reset:
   at the first edge at which the port is out of reset, and completes as
   usual.
 * Words on ``spine_down`` and ``proc_tx`` and requests on ``proc_sync_req``
-  are discarded while the exchange domain or the tiles are in reset, and until
-  ``column_live`` rises. The first word that is delivered is one that entered
-  after the tile behind it left reset, at the cycle the formulas above give.
-  No word or barrier request that entered before a reset, or before a power
-  cycle, leaves the column after it.
+  are discarded while the exchange domain or the tile behind them is in
+  reset. Once a tile leaves reset it delivers words at the cycles the
+  formulas above give, so ``proc_rx`` can carry words before
+  ``column_live`` rises. ``spine_up`` and ``spine_sync_req`` stay 0 until the
+  clamps open. No word or barrier request that entered before a reset, or
+  before a power cycle, leaves the column after it.
 
 Where requests meet
 -------------------

@@ -25,9 +25,10 @@ module xeq_offset_pointers
   // Derive the send and receive delay
   assign delay = DELAY_BITS'(column_offset) + DELAY_BITS'(TILES - 1) - DELAY_BITS'(position);
 
-  // Place each ring against write entry 0
-  // The delay ring reads the entry written delay cycles ago. The select line
-  // delays by DEPTH minus delay, so its ring starts delay entries ahead.
+  // Start both rings against write entry 0
+  // A delay of DEPTH reads the entry being written, which still holds the word
+  // from DEPTH cycles before. The select line delays by DEPTH minus the delay,
+  // so its ring starts on entry delay and bypasses when the delay is DEPTH.
   for (genvar i = 0; i < DEPTH; i++) begin : g_start
     localparam int DELAY_AT_ENTRY = (i == 0) ? DEPTH : DEPTH - i;
 

@@ -120,7 +120,7 @@ module xeq_tile
   end
 
   // Up bus stage
-  // The own ports take lanes 0 to 3 and the lanes from below shift up by four.
+  // Own ports take lanes 0 to 3 and the lanes from below move up by four.
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       up_data_q <= '0;
@@ -180,7 +180,7 @@ module xeq_tile
   assign sync_down_out = sync_down_q;
   assign proc_sync_done = sync_done_q;
 
-  // Scan chains are stitched after synthesis
+  // Tie off scan until the chains are stitched after synthesis
   logic unused_scan_in;
 
   assign unused_scan_in = ^scan_in;

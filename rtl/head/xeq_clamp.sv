@@ -1,0 +1,19 @@
+// Output clamp
+module xeq_clamp #(
+  parameter int WIDTH = 1
+) (
+  input  logic [WIDTH-1:0] data_in,
+  input  logic             enable,
+  output logic [WIDTH-1:0] data_out
+);
+
+  // Place one kit AND gate per bit so that the layout can find every clamp
+  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    AND2x2_ASAP7_75t_L u_and (
+      .A (data_in[i]),
+      .B (enable),
+      .Y (data_out[i])
+    );
+  end
+
+endmodule
