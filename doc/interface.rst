@@ -11,7 +11,7 @@ everything that is seen at the ports and registers, and is the reference for
 the testbench and the reference model.
 
 In this page ``D`` is the offset-line depth (``OFFSET_DEPTH`` in the
-constants package, 12 in this release) and ``off`` is the active column
+constants package, 14 in this release) and ``off`` is the active column
 offset. Processor ``i`` (0 to 31) is port ``i mod 4`` of tile ``i / 4``, and
 tile 0 sits next to the head.
 
@@ -108,6 +108,10 @@ delivery cycle ``c + 11 + off``:
    proc_rx(i, k)  =  spine_down(L, k - 11 - off)
    where L        =  proc_rx_select(i, k - D - 4)
 
+The select pipeline of a tile is cleared by its reset, so for the first
+``D + 4`` cycles after a tile leaves reset its four ports receive down lane 0,
+as if every processor had selected lane 0 while the tile was in reset.
+
 Several processors may select the same lane in the same cycle. Each of them
 receives the word, because the crossbar of each port is independent. Any
 select value 0 to 31 is legal in every cycle. At ``off`` = 0 the farthest
@@ -139,7 +143,7 @@ Column offset
 
 The column offset adds ``off`` cycles to every path so that columns at
 different distances from the spine can be aligned by software. Legal values
-are 0 to ``D - 7`` (0 to 5 at ``D`` = 12). The offset in effect, the active
+are 0 to ``D - 7`` (0 to 7 at ``D`` = 14). The offset in effect, the active
 offset, is loaded into the exchange domain only while the tiles are held in
 reset, so a register write never moves an arrival cycle during traffic. A new
 value written to ``COLUMN_OFFSET`` takes effect at the next tile reset: a
@@ -185,7 +189,7 @@ Address Name              Access Reset        Fields
 ======= ================= ====== ============ =====================================================
 
 ``COLUMN_OFFSET`` refuses a write whose whole 32-bit value is greater than
-``D - 7`` (for example 6 or 15 at ``D`` = 12). A refused write is
+``D - 7`` (for example 8 or 15 at ``D`` = 14). A refused write is
 acknowledged, leaves the register unchanged and sets ``offset_refused``. An
 accepted write to ``COLUMN_OFFSET`` clears ``offset_refused``.
 

@@ -54,7 +54,7 @@ clocked and constrained.
 Pipeline
 --------
 
-``D`` is ``OFFSET_DEPTH``, the depth of every offset line (12). ``off`` is
+``D`` is ``OFFSET_DEPTH``, the depth of every offset line (14). ``off`` is
 the active column offset (0 to ``D - 7``), ``t`` the tile position (0 to 7)
 and ``S = R = off + 7 - t`` the send and receive delays of a tile.
 
@@ -116,8 +116,8 @@ pointer rings of ``D`` bits.
 .. code-block:: text
 
    flip-flops = 4 x (39 + 71 D + 32 + 33 + 34) + 2 x 1056 + 2 D + 3 D + 2 + 5
-              = 2,671 + 289 D            (6,139 at D = 12)
-   clock gates = 13 D                    (156 at D = 12)
+              = 2,671 + 289 D            (6,717 at D = 14)
+   clock gates = 13 D                    (182 at D = 14)
 
 ``D`` moves the size most. The accepted range is 8 to 14, and ``D`` was set
 to bring the synthesized tile nearest 27,000 cells (see the run records).

@@ -12,7 +12,7 @@ package xeq_pkg;
   localparam int UP_IN_LANES = LANES - TILE_PORTS;
 
   // offset lines
-  localparam int OFFSET_DEPTH = 12;
+  localparam int OFFSET_DEPTH = 14;
   localparam int OFFSET_BITS = 4;
   localparam int MAX_COLUMN_OFFSET = OFFSET_DEPTH - (TILES - 1);
 
