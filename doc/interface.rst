@@ -72,8 +72,8 @@ Port              Dir    Width Function
 ``scan_mode``     in     1     test mode, static during a test, 0 in functional operation
 ``scan_head_in``  in     8     scan inputs of the head chains
 ``scan_head_out`` out    8     scan outputs of the head chains
-``scan_tile_in``  in     128   scan inputs, chains ``16*t`` to ``16*t+15`` in tile ``t``
-``scan_tile_out`` out    128   scan outputs, numbered as the inputs
+``scan_tile_in``  in     144   scan inputs, chains ``18*t`` to ``18*t+17`` in tile ``t``
+``scan_tile_out`` out    144   scan outputs, numbered as the inputs
 ================= ====== ===== =============================================================
 
 The scan outputs are driven low until the chains are stitched in the layout.

@@ -236,8 +236,8 @@ Test
 
 Every flip-flop is replaced by the kit's scan flip-flop before placement and
 stitched by placement into chains of at most 400 flip-flops, each chain in
-one clock domain and one power domain: 16 chains a tile and 8 in the head (one
-of them on ``reg_clk``). The offset-line clock gates are the kit's ICG behind
+one clock domain and one power domain: 18 chains a tile (6,716 flip-flops,
+at most 374 a chain) and 8 in the head (one of them on ``reg_clk``). The offset-line clock gates are the kit's ICG behind
 a wrapper, with the test enable on ``scan_enable``. No chain ends on the
 first stage of a synchronizer. While ``scan_mode`` is 1 the head holds the
 rail enable, the tile clock enable, the force-zero release and the clamp

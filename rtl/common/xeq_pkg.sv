@@ -17,7 +17,7 @@ package xeq_pkg;
   localparam int MAX_COLUMN_OFFSET = OFFSET_DEPTH - (TILES - 1);
 
   // scan chains declared at the partition ports
-  localparam int TILE_SCAN_CHAINS = 16;
+  localparam int TILE_SCAN_CHAINS = 18;
   localparam int HEAD_SCAN_CHAINS = 8;
 
   // column start-up counts, in clk cycles
