@@ -6,3 +6,52 @@ design = "designs/xeq_tile.json"
 synth = "build/xeq_tile/synth/xeq_tile.v"
 odb = "build/xeq_tile/final/xeq_tile.odb"
 gds = "build/xeq_tile/final/xeq_tile.gds"
+
+# Port budgets, derived from the column's (see constraints/xeq_tile.func.sdc)
+[[timing.port]]
+name = ["up_in_*"]
+modes = ["func"]
+input_ns = [-0.048, 0.5]
+output_ns = [-0.030, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["up_out_*", "down_*", "sync_*", "column_offset*", "rst_n*"]
+modes = ["func"]
+input_ns = [-0.028, 0.5]
+output_ns = [-0.030, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["proc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xeq_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xeq_tile.shift.sdc"]

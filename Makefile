@@ -1,0 +1,164 @@
+# Cullman-XEQ physical design
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Keep build products in the machine's cache, which outlives a checkout
+BUILD := build
+BUILD_CACHE := /var/cache/xeq/build
+$(shell mkdir -p $(BUILD_CACHE) && { test -e $(BUILD) || ln -s $(BUILD_CACHE) $(BUILD); })
+TILE := $(BUILD)/xeq_tile
+COLUMN := $(BUILD)/xeq_column
+
+export FLOW_DIR := flow
+export TMPDIR := /tmp
+YOSYS := yosys -c
+OPENROAD := openroad -threads 4 -no_init -no_splash -exit
+KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+IMAGE := klayout -zz -r flow/image.py
+
+TILE_RTL := rtl/common/xeq_pkg.sv rtl/common/xeq_clock_gate.sv \
+	$(sort $(wildcard rtl/tile/*.sv))
+COLUMN_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
+	$(sort $(wildcard rtl/head/*.sv)) rtl/xeq_column.sv
+
+TILE_SDC := constraints/xeq_tile.func.sdc constraints/xeq_tile.shift.sdc constraints/xeq_tile.shared.sdc
+COLUMN_SDC := $(wildcard constraints/xeq_column.*.sdc)
+CORNERS := slow typ fast
+TILE_VIEWS := $(TILE)/views/xeq_tile.lef $(foreach corner,$(CORNERS),$(TILE)/views/xeq_tile.$(corner).lib)
+
+.PHONY: all synth floorplan place views ci early clean FORCE \
+	tile-synth tile-floorplan tile-pins tile-pdn tile-place \
+	column-synth column-floorplan column-pins column-pdn column-place
+
+all: place views
+synth: tile-synth column-synth
+floorplan: tile-floorplan column-floorplan
+place: tile-place column-place
+views: $(TILE_VIEWS)
+
+tile-synth: $(TILE)/synth/xeq_tile.v
+tile-floorplan: $(TILE)/floorplan/xeq_tile.odb
+tile-pins: $(TILE)/pins/xeq_tile.odb
+tile-pdn: $(TILE)/pdn/xeq_tile.odb
+tile-place: $(TILE)/place/xeq_tile.odb
+column-synth: $(COLUMN)/synth/xeq_column.v
+column-floorplan: $(COLUMN)/floorplan/xeq_column.odb
+column-pins: $(COLUMN)/pins/xeq_column.odb
+column-pdn: $(COLUMN)/pdn/xeq_column.odb
+column-place: $(COLUMN)/place/xeq_column.odb
+
+# Stage keys
+# Checkouts are laid anew, so file dates say nothing: a key holds the hashes
+# of its stage's scripts and of the previous stage's result, and is rewritten
+# only when they change. A stage whose result comes out the same stops the
+# rebuild there.
+define key
+	@mkdir -p $(@D) $(@D)/../logs $(@D)/../reports
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+FORCE:
+
+$(TILE)/keys/synth.key: $(TILE_RTL) flow/synth.tcl flow/common.tcl FORCE
+	$(key)
+$(TILE)/keys/floorplan.key: $(TILE)/synth/xeq_tile.v flow/common.tcl flow/tile/floorplan.tcl flow/scan.tcl FORCE
+	$(key)
+$(TILE)/keys/pins.key: $(TILE)/floorplan/xeq_tile.odb flow/common.tcl flow/tile/pins.tcl FORCE
+	$(key)
+$(TILE)/keys/pdn.key: $(TILE)/pins/xeq_tile.odb flow/common.tcl flow/tile/pdn.tcl FORCE
+	$(key)
+$(TILE)/keys/global_place.key: $(TILE)/pdn/xeq_tile.odb flow/common.tcl flow/scan.tcl flow/tile/global_place.tcl $(TILE_SDC) FORCE
+	$(key)
+$(TILE)/keys/place.key: $(TILE)/place/xeq_tile.global.odb flow/common.tcl flow/tile/place.tcl $(TILE_SDC) flow/image.py FORCE
+	$(key)
+$(TILE)/keys/views.key: $(TILE)/place/xeq_tile.odb flow/common.tcl $(TILE_SDC) flow/tile/views.tcl FORCE
+	$(key)
+
+$(COLUMN)/keys/synth.key: $(COLUMN_RTL) flow/synth.tcl flow/common.tcl FORCE
+	$(key)
+$(COLUMN)/keys/floorplan.key: $(COLUMN)/synth/xeq_column.v $(TILE_VIEWS) flow/common.tcl flow/column/floorplan.tcl \
+		flow/column/head.tcl flow/scan.tcl upf/xeq_column.upf FORCE
+	$(key)
+$(COLUMN)/keys/pins.key: $(COLUMN)/floorplan/xeq_column.odb flow/common.tcl flow/column/head.tcl flow/column/pins.tcl FORCE
+	$(key)
+$(COLUMN)/keys/pdn.key: $(COLUMN)/pins/xeq_column.odb flow/common.tcl flow/column/head.tcl flow/column/pdn.tcl FORCE
+	$(key)
+$(COLUMN)/keys/global_place.key: $(COLUMN)/pdn/xeq_column.odb $(TILE_VIEWS) flow/common.tcl flow/column/head.tcl \
+		flow/scan.tcl flow/column/global_place.tcl $(COLUMN_SDC) FORCE
+	$(key)
+$(COLUMN)/keys/place.key: $(COLUMN)/place/xeq_column.global.odb flow/common.tcl flow/column/head.tcl \
+		flow/column/place.tcl $(COLUMN_SDC) flow/image.py FORCE
+	$(key)
+
+# Tile
+$(TILE)/synth/xeq_tile.v: $(TILE)/keys/synth.key
+	DESIGN=xeq_tile OUT_DIR=$(TILE) RTL_FILES="$(TILE_RTL)" \
+		$(YOSYS) flow/synth.tcl > $(TILE)/logs/synth.log
+	@grep -E "^ +[0-9]+ .* cells$$" $(TILE)/reports/synth_stat.txt
+
+$(TILE)/floorplan/xeq_tile.odb: $(TILE)/keys/floorplan.key
+	OUT_DIR=$(TILE) $(OPENROAD) flow/tile/floorplan.tcl > $(TILE)/logs/floorplan.log
+
+$(TILE)/pins/xeq_tile.odb: $(TILE)/keys/pins.key
+	OUT_DIR=$(TILE) $(OPENROAD) flow/tile/pins.tcl > $(TILE)/logs/pins.log
+
+$(TILE)/pdn/xeq_tile.odb: $(TILE)/keys/pdn.key
+	OUT_DIR=$(TILE) $(OPENROAD) flow/tile/pdn.tcl > $(TILE)/logs/pdn.log
+
+$(TILE)/place/xeq_tile.global.odb: $(TILE)/keys/global_place.key
+	OUT_DIR=$(TILE) $(OPENROAD) flow/tile/global_place.tcl > $(TILE)/logs/global_place.log
+
+$(TILE)/place/xeq_tile.odb: $(TILE)/keys/place.key
+	OUT_DIR=$(TILE) $(OPENROAD) flow/tile/place.tcl > $(TILE)/logs/place.log
+	$(IMAGE) -rd design=$(TILE)/place/xeq_tile.def -rd lefs="$(KIT_LEFS)" \
+		-rd out=$(TILE)/reports/place.png > $(TILE)/logs/image.log
+
+# Write the views one corner a session, the abstract in the slow one
+$(TILE)/views/xeq_tile.%.lib: $(TILE)/keys/views.key
+	OUT_DIR=$(TILE) CORNER=$* $(OPENROAD) flow/tile/views.tcl > $(TILE)/logs/views_$*.log
+
+$(TILE)/views/xeq_tile.lef: $(TILE)/views/xeq_tile.slow.lib
+	@test -f $@
+
+# Column
+COLUMN_KEEP := u_head.u_column_control.clamp_enable u_head.u_column_control.drive_enable \
+	u_head.u_column_control.clock_enable
+
+$(COLUMN)/synth/xeq_column.v: $(COLUMN)/keys/synth.key
+	DESIGN=xeq_column OUT_DIR=$(COLUMN) RTL_FILES="$(COLUMN_RTL)" BLACKBOXES=xeq_tile \
+		KEEP_REGISTERS="$(COLUMN_KEEP)" $(YOSYS) flow/synth.tcl > $(COLUMN)/logs/synth.log
+	@grep -E "^ +[0-9]+ .* cells$$" $(COLUMN)/reports/synth_stat.txt
+
+$(COLUMN)/floorplan/xeq_column.odb: $(COLUMN)/keys/floorplan.key
+	OUT_DIR=$(COLUMN) TILE_DIR=$(TILE) $(OPENROAD) flow/column/floorplan.tcl > $(COLUMN)/logs/floorplan.log
+
+$(COLUMN)/pins/xeq_column.odb: $(COLUMN)/keys/pins.key
+	OUT_DIR=$(COLUMN) TILE_DIR=$(TILE) $(OPENROAD) flow/column/pins.tcl > $(COLUMN)/logs/pins.log
+
+$(COLUMN)/pdn/xeq_column.odb: $(COLUMN)/keys/pdn.key
+	OUT_DIR=$(COLUMN) TILE_DIR=$(TILE) $(OPENROAD) flow/column/pdn.tcl > $(COLUMN)/logs/pdn.log
+
+$(COLUMN)/place/xeq_column.global.odb: $(COLUMN)/keys/global_place.key
+	OUT_DIR=$(COLUMN) TILE_DIR=$(TILE) $(OPENROAD) flow/column/global_place.tcl > $(COLUMN)/logs/global_place.log
+
+$(COLUMN)/place/xeq_column.odb: $(COLUMN)/keys/place.key
+	OUT_DIR=$(COLUMN) TILE_DIR=$(TILE) $(OPENROAD) flow/column/place.tcl > $(COLUMN)/logs/place.log
+	$(IMAGE) -rd design=$(COLUMN)/place/xeq_column.def -rd lefs="$(KIT_LEFS) $(TILE)/views/xeq_tile.lef" \
+		-rd out=$(COLUMN)/reports/place.png > $(COLUMN)/logs/image.log
+
+# Continuous integration: the tile through placement and its floorplan check
+ci: tile-place
+	CHECK_ODB=$(TILE)/place/xeq_tile.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Early sign-off of both levels, on the placed tile and the column netlist
+early: tile-place column-synth
+	signoff run signoff/xeq_tile.toml --early $(TILE)/place/xeq_tile.odb --out $(BUILD)/signoff/xeq_tile.early
+	signoff run signoff/xeq_column.toml --early $(COLUMN)/synth/xeq_column.v --out $(BUILD)/signoff/xeq_column.early
+
+clean:
+	rm -rf $(TILE) $(COLUMN)
