@@ -151,6 +151,10 @@ $(COLUMN)/place/xeq_column.odb: $(COLUMN)/keys/place.key
 	$(IMAGE) -rd design=$(COLUMN)/place/xeq_column.def -rd lefs="$(KIT_LEFS) $(TILE)/views/xeq_tile.lef" \
 		-rd out=$(COLUMN)/reports/place.png > $(COLUMN)/logs/image.log
 
+include flow/tile/backend.mk
+include flow/column/backend.mk
+include scripts/checks.mk
+
 # Continuous integration: the tile through placement and its floorplan check
 ci: tile-place
 	CHECK_ODB=$(TILE)/place/xeq_tile.odb $(OPENROAD) scripts/check_floorplan.tcl

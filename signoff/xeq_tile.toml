@@ -2,9 +2,13 @@
 include = "signoff/xeq_tile.limits.toml"
 design = "designs/xeq_tile.json"
 
+# The stage whose database is judged; final for sign-off, place while the flow is being built
+[vars]
+stage = "final"
+
 [files]
 synth = "build/xeq_tile/synth/xeq_tile.v"
-odb = "build/xeq_tile/final/xeq_tile.odb"
+odb = "build/xeq_tile/$stage/xeq_tile.odb"
 gds = "build/xeq_tile/final/xeq_tile.gds"
 
 # Port budgets, derived from the column's (see constraints/xeq_tile.func.sdc)
@@ -55,3 +59,9 @@ sdc = ["constraints/xeq_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/xeq_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement after synthesis"

@@ -1,0 +1,1 @@
+# Column clock trunk, routing and finishing

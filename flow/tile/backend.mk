@@ -1,0 +1,1 @@
+# Tile clock tree, routing and finishing
