@@ -108,9 +108,10 @@ delivery cycle ``c + 11 + off``:
    proc_rx(i, k)  =  spine_down(L, k - 11 - off)
    where L        =  proc_rx_select(i, k - D - 4)
 
-The select pipeline of a tile is cleared by its reset, so for the first
-``D + 4`` cycles after a tile leaves reset its four ports receive down lane 0,
-as if every processor had selected lane 0 while the tile was in reset.
+A select presented while the tile is in reset is discarded, and so is a
+down word that reaches the tile while it is in reset. A delivery that would
+use either has valid 0 and data 0, so for the first ``D + 4`` cycles after a
+tile leaves reset its ports receive nothing.
 
 Several processors may select the same lane in the same cycle. Each of them
 receives the word, because the crossbar of each port is independent. Any
@@ -281,9 +282,11 @@ Both together       Cold start. Every register is reset. ``power_request`` and `
                     and moves to ``OFF`` as soon as ``pwr_col_good`` is seen at 0, because
                     the rail may still be up from before the reset.
 ``rst_n`` alone     Exchange reset. The head's spine registers are cleared, so ``spine_up`` and
-                    ``spine_sync_req`` are 0 during it. The clamps close and, in a column that is
-                    on, the tile clock keeps running with the tiles held in reset, which clears
-                    every word in flight, every offset line and the processor outputs. The sequencer and
+                    ``spine_sync_req`` are 0 during it. The clamps close. In a column whose tile
+                    clock runs (``START``, ``ON`` or ``STOP``) the clock keeps running with the
+                    tiles held in reset, which clears every word in flight, every offset line
+                    and the processor outputs. A column that is stopping finishes its 16-cycle
+                    drain after the reset ends, so a short pulse still reaches tile 7. The sequencer and
                     the registers keep their state and ``pwr_col_enable`` stays 1. When
                     ``rst_n`` ends, a column that was on restarts as in `Power sequencing`_ and
                     is live again about 60 cycles later, with the offset last written to

@@ -7,6 +7,7 @@ module xeq_column_control
 
   // power sequencer
   input  logic                   column_run,
+  input  logic                   column_clocked,
   output logic                   column_live,
   output logic                   column_active,
 
@@ -132,17 +133,19 @@ module xeq_column_control
 
   // Register the state and its outputs
   // The outputs are decoded from the next state, so they change at the edge where the state does.
-  // An exchange reset of a running column keeps the tile clock on and holds the tiles in
-  // reset, so that their offset lines and outputs are cleared during the reset itself.
+  // An exchange reset of a column whose tile clock runs keeps the clock on and holds the
+  // tiles in reset, so that their lines and outputs clear during the reset itself. A
+  // column that is not to run drains afterwards, because a short reset pulse may not
+  // have reached tile 7 yet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= column_run ? HOLD : OFF;
-      clock_enable <= column_run;
-      drive_enable <= column_run;
+      state <= column_run ? HOLD : column_clocked ? DRAIN : OFF;
+      clock_enable <= column_clocked;
+      drive_enable <= column_clocked;
       column_rst_n <= 1'b0;
       clamp_enable <= 1'b0;
       column_live <= 1'b0;
-      column_active <= column_run;
+      column_active <= column_clocked;
     end else begin
       state <= state_next;
       clock_enable <= state_next != OFF;

@@ -53,6 +53,7 @@ module xeq_head
 
   // exchange domain
   logic                   column_run_sync;
+  logic                   column_clocked_sync;
   logic                   column_off_sync;
   logic                   offset_request_sync;
   logic                   offset_ack;
@@ -78,6 +79,7 @@ module xeq_head
   logic                   rail_fault;
   logic                   power_enable;
   logic                   column_run;
+  logic                   column_clocked;
   logic                   column_off;
 
   // Synchronize the resets
@@ -107,6 +109,12 @@ module xeq_head
     .clk      (clk),
     .async_in (column_run),
     .sync_out (column_run_sync)
+  );
+
+  xeq_synchronizer u_column_clocked_sync (
+    .clk      (clk),
+    .async_in (column_clocked),
+    .sync_out (column_clocked_sync)
   );
 
   xeq_synchronizer u_column_off_sync (
@@ -167,18 +175,19 @@ module xeq_head
   );
 
   xeq_power_sequencer u_power_sequencer (
-    .reg_clk       (reg_clk),
-    .cold_rst_n    (cold_rst_n),
-    .power_request (power_request),
-    .offset_busy   (offset_busy),
-    .power_state   (power_state),
-    .rail_fault    (rail_fault),
-    .power_good    (power_good_sync),
-    .column_live   (column_live_sync),
-    .column_active (column_active_sync),
-    .power_enable  (power_enable),
-    .column_run    (column_run),
-    .column_off    (column_off)
+    .reg_clk        (reg_clk),
+    .cold_rst_n     (cold_rst_n),
+    .power_request  (power_request),
+    .offset_busy    (offset_busy),
+    .power_state    (power_state),
+    .rail_fault     (rail_fault),
+    .power_good     (power_good_sync),
+    .column_live    (column_live_sync),
+    .column_active  (column_active_sync),
+    .power_enable   (power_enable),
+    .column_run     (column_run),
+    .column_clocked (column_clocked),
+    .column_off     (column_off)
   );
 
   xeq_offset_sender u_offset_sender (
@@ -199,6 +208,7 @@ module xeq_head
     .clk            (clk),
     .rst_n          (exchange_rst_n),
     .column_run     (column_run_sync),
+    .column_clocked (column_clocked_sync),
     .column_live    (column_live),
     .column_active  (column_active),
     .offset_request (offset_request_sync),

@@ -15,6 +15,7 @@ module xeq_power_sequencer (
   input  logic       column_active,
   output logic       power_enable,
   output logic       column_run,
+  output logic       column_clocked,
   output logic       column_off
 );
 
@@ -101,11 +102,13 @@ module xeq_power_sequencer (
       state <= RAMP_DOWN;
       power_enable <= 1'b0;
       column_run <= 1'b0;
+      column_clocked <= 1'b0;
       column_off <= 1'b0;
     end else begin
       state <= state_next;
       power_enable <= state_next == RAMP_UP || state_next == START || state_next == ON || state_next == STOP;
       column_run <= state_next == ON || (state_next == START && (column_run || !offset_busy));
+      column_clocked <= state_next == START || state_next == ON || state_next == STOP;
       column_off <= state_next == OFF;
     end
   end

@@ -5,6 +5,7 @@ module xeq_receive_crossbar
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic [SELECT_BITS-1:0]     select,
+  input  logic                       select_valid,
   input  logic [LANES*WORD_BITS-1:0] down_data,
   input  logic [LANES-1:0]           down_valid,
   output logic [WORD_BITS-1:0]       rx_data,
@@ -20,7 +21,7 @@ module xeq_receive_crossbar
     if (!rst_n) begin
       select_onehot_q <= '0;
     end else begin
-      select_onehot_q <= LANES'(1) << select;
+      select_onehot_q <= LANES'(select_valid) << select;
     end
   end
 

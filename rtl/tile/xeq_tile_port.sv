@@ -34,24 +34,29 @@ module xeq_tile_port
   logic [WORD_BITS-1:0]   tx_data_q;
   logic                   tx_valid_q;
   logic [SELECT_BITS-1:0] select_q;
+  logic                   select_valid_q;
   logic [SELECT_BITS-1:0] select_delayed;
+  logic                   select_valid_delayed;
   logic [WORD_BITS-1:0]   crossbar_data;
   logic                   crossbar_valid;
   logic [WORD_BITS-1:0]   receive_data;
   logic                   receive_valid;
 
   // Register the processor inputs
-  // Words without valid are stored as zero.
+  // Words without valid are stored as zero. A select carries its own valid bit, so
+  // that a select taken during reset picks no lane rather than lane 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_data_q <= '0;
       tx_valid_q <= 1'b0;
       select_q <= '0;
+      select_valid_q <= 1'b0;
       sync_req_q <= 1'b0;
     end else begin
       tx_data_q <= tx_valid ? tx_data : '0;
       tx_valid_q <= tx_valid;
       select_q <= rx_select;
+      select_valid_q <= 1'b1;
       sync_req_q <= sync_req;
     end
   end
@@ -73,7 +78,7 @@ module xeq_tile_port
 
   // Delay the lane select
   xeq_offset_line #(
-    .WIDTH (SELECT_BITS),
+    .WIDTH (SELECT_BITS + 1),
     .DEPTH (DEPTH)
   ) u_select_line (
     .clk          (clk),
@@ -82,18 +87,19 @@ module xeq_tile_port
     .entry_enable (entry_enable),
     .read_select  (select_read),
     .bypass       (select_bypass),
-    .line_in      (select_q),
-    .line_out     (select_delayed)
+    .line_in      ({select_valid_q, select_q}),
+    .line_out     ({select_valid_delayed, select_delayed})
   );
 
   xeq_receive_crossbar u_crossbar (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .select     (select_delayed),
-    .down_data  (down_data),
-    .down_valid (down_valid),
-    .rx_data    (crossbar_data),
-    .rx_valid   (crossbar_valid)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .select       (select_delayed),
+    .select_valid (select_valid_delayed),
+    .down_data    (down_data),
+    .down_valid   (down_valid),
+    .rx_data      (crossbar_data),
+    .rx_valid     (crossbar_valid)
   );
 
   // Delay the received word
