@@ -237,8 +237,11 @@ exchange domain:
    clock and holds the tiles in reset. The offset in ``COLUMN_OFFSET`` is
    copied into the exchange domain and becomes the active offset.
 #. The tile reset is released once it has been held for 16 cycles with no
-   offset copy in progress, so a copy that lands during the hold lengthens
-   it. Tile ``t`` leaves reset ``t + 1`` cycles after the head releases it,
+   offset write waiting or being copied, so a write during the hold
+   lengthens it. A write acknowledged before ``rst_n`` rises, or before the
+   write of 1 to ``power_request``, is the active offset when the tiles leave
+   reset. A write during a start takes effect at that start or at the next
+   one. Tile ``t`` leaves reset ``t + 1`` cycles after the head releases it,
    so tile 7 is the last, 8 cycles later.
 #. The clamps open 40 cycles after the head releases the reset, when tile 7
    has been out of reset for longer than its deepest pipeline. ``column_live``

@@ -57,7 +57,7 @@ reason = "the board regulator's power good has no clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_head.column_run_reg", "u_head.column_clocked_reg", "u_head.column_off_reg", "u_head.offset_request_reg"]
+from = ["u_head.column_run_reg", "u_head.column_clocked_reg", "u_head.column_off_reg", "u_head.offset_request_reg", "u_head.offset_pending_reg"]
 reason = "power sequencer levels into the exchange domain"
 
 [[crossing]]

@@ -13,6 +13,7 @@ module xeq_column_control
 
   // offset copy
   input  logic                   offset_request,
+  input  logic                   offset_pending,
   input  logic [OFFSET_BITS-1:0] offset_hold,
   output logic                   offset_ack,
 
@@ -75,7 +76,7 @@ module xeq_column_control
   end
 
   assign column_offset = offset_active;
-  assign offset_quiet = !offset_request && !offset_ack_q && offset_active == offset_staged;
+  assign offset_quiet = !offset_pending && !offset_request && !offset_ack_q;
 
   // Count the cycles in the current state
   always_ff @(posedge clk) begin

@@ -56,6 +56,7 @@ module xeq_head
   logic                   column_clocked_sync;
   logic                   column_off_sync;
   logic                   offset_request_sync;
+  logic                   offset_pending_sync;
   logic                   offset_ack;
   logic                   column_live;
   logic                   column_active;
@@ -75,6 +76,7 @@ module xeq_head
   logic [OFFSET_BITS-1:0] offset_hold;
   logic                   offset_request;
   logic                   offset_busy;
+  logic                   offset_pending;
   logic [2:0]             power_state;
   logic                   rail_fault;
   logic                   power_enable;
@@ -121,6 +123,12 @@ module xeq_head
     .clk      (clk),
     .async_in (column_off),
     .sync_out (column_off_sync)
+  );
+
+  xeq_synchronizer u_offset_pending_sync (
+    .clk      (clk),
+    .async_in (offset_pending),
+    .sync_out (offset_pending_sync)
   );
 
   xeq_synchronizer u_offset_request_sync (
@@ -178,7 +186,6 @@ module xeq_head
     .reg_clk        (reg_clk),
     .cold_rst_n     (cold_rst_n),
     .power_request  (power_request),
-    .offset_busy    (offset_busy),
     .power_state    (power_state),
     .rail_fault     (rail_fault),
     .power_good     (power_good_sync),
@@ -195,6 +202,7 @@ module xeq_head
     .cold_rst_n     (cold_rst_n),
     .column_offset  (offset_written),
     .offset_busy    (offset_busy),
+    .offset_pending (offset_pending),
     .offset_hold    (offset_hold),
     .offset_request (offset_request),
     .offset_ack     (offset_ack_sync)
@@ -212,6 +220,7 @@ module xeq_head
     .column_live    (column_live),
     .column_active  (column_active),
     .offset_request (offset_request_sync),
+    .offset_pending (offset_pending_sync),
     .offset_hold    (offset_hold),
     .offset_ack     (offset_ack),
     .clock_enable   (clock_enable),

@@ -8,6 +8,7 @@ module xeq_offset_sender
   // register file
   input  logic [OFFSET_BITS-1:0] column_offset,
   output logic                   offset_busy,
+  output logic                   offset_pending,
 
   // exchange domain
   output logic [OFFSET_BITS-1:0] offset_hold,
@@ -34,6 +35,7 @@ module xeq_offset_sender
       offset_hold <= '0;
       offset_loaded <= 1'b0;
       offset_request <= 1'b0;
+      offset_pending <= 1'b1;
       resend <= 1'b1;
     end else begin
       if (load) begin
@@ -42,9 +44,13 @@ module xeq_offset_sender
       end
       offset_loaded <= load;
       offset_request <= offset_loaded || (offset_request && !offset_ack);
+      offset_pending <= offset_busy;
     end
   end
 
+  // Report a written offset that is waiting or being copied
+  // The registered copy tells the exchange domain to hold the tiles in reset, which covers
+  // the gap between two copies when a second write follows the first.
   assign offset_busy = offset_loaded || offset_request || offset_ack || offset_changed || resend;
 
 endmodule

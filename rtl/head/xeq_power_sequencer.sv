@@ -5,7 +5,6 @@ module xeq_power_sequencer (
 
   // register file
   input  logic       power_request,
-  input  logic       offset_busy,
   output logic [2:0] power_state,
   output logic       rail_fault,
 
@@ -107,7 +106,7 @@ module xeq_power_sequencer (
     end else begin
       state <= state_next;
       power_enable <= state_next == RAMP_UP || state_next == START || state_next == ON || state_next == STOP;
-      column_run <= state_next == ON || (state_next == START && (column_run || !offset_busy));
+      column_run <= state_next == START || state_next == ON;
       column_clocked <= state_next == START || state_next == ON || state_next == STOP;
       column_off <= state_next == OFF;
     end
