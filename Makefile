@@ -30,7 +30,7 @@ COLUMN_SDC := $(wildcard constraints/xeq_column.*.sdc)
 CORNERS := slow typ fast
 TILE_VIEWS := $(TILE)/views/xeq_tile.lef $(foreach corner,$(CORNERS),$(TILE)/views/xeq_tile.$(corner).lib)
 
-.PHONY: all synth floorplan place views ci early clean FORCE \
+.PHONY: all synth floorplan place views ci ci-function ci-flow ci-early early clean FORCE \
 	tile-synth tile-floorplan tile-pins tile-pdn tile-place \
 	column-synth column-floorplan column-pins column-pdn column-place
 
@@ -155,14 +155,31 @@ include flow/tile/backend.mk
 include flow/column/backend.mk
 include scripts/checks.mk
 
-# Continuous integration: the tile through placement and its floorplan check
-ci: tile-place
-	CHECK_ODB=$(TILE)/place/xeq_tile.odb $(OPENROAD) scripts/check_floorplan.tcl
+# Continuous integration
+# The function checks of both levels, the tile flow through placement with its
+# floorplan and scan check, and the early sign-off of both levels.
+ci: ci-function ci-flow ci-early
 
-# Early sign-off of both levels, on the placed tile and the column netlist
-early: tile-place column-synth
+ci-function:
+	signoff run signoff/xeq_tile.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_tile
+	signoff run signoff/xeq_column.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_column
+
+ci-flow: tile-place
+	CHECK_ODB=$(TILE)/place/xeq_tile.odb $(OPENROAD) scripts/check_floorplan.tcl
+	@mkdir -p $(BUILD)/checks
+	CHECK_ODB=$(TILE)/place/xeq_tile.odb CASE_ODB=$(BUILD)/checks/floorplan_wrong_side.odb \
+		$(OPENROAD) tests/cases/floorplan_wrong_side.tcl
+	@echo "ci: the floorplan check must fail on the wrong-side case"
+	! CHECK_ODB=$(BUILD)/checks/floorplan_wrong_side.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-early: tile-place column-synth
+	signoff run signoff/xeq_tile.toml --early $(TILE)/place/xeq_tile.odb --out $(BUILD)/signoff/ci_tile_early
+	signoff run signoff/xeq_column.toml --early $(COLUMN)/synth/xeq_column.v --out $(BUILD)/signoff/ci_column_early
+
+# Early sign-off of both levels, on the placed databases
+early: tile-place column-place
 	signoff run signoff/xeq_tile.toml --early $(TILE)/place/xeq_tile.odb --out $(BUILD)/signoff/xeq_tile.early
-	signoff run signoff/xeq_column.toml --early $(COLUMN)/synth/xeq_column.v --out $(BUILD)/signoff/xeq_column.early
+	signoff run signoff/xeq_column.toml --early $(COLUMN)/place/xeq_column.odb --out $(BUILD)/signoff/xeq_column.early
 
 clean:
 	rm -rf $(TILE) $(COLUMN)
