@@ -50,6 +50,7 @@
       "+test=barrier +seed=3",
       "+test=invalid +seed=4",
       "+test=offset_write +seed=5",
+      "+test=offset_race +seed=12 +reg_phase_ns=0.81",
       "+test=power_cycle +seed=6",
       "+test=exchange_reset +seed=7",
       "+test=register_reset +seed=8",

@@ -223,8 +223,10 @@ with ``power_request`` and watches ``power_state``.
 Code  State         pwr_col_enable   Action and exit
 ===== ============= ================ ==============================================================
 0     ``OFF``       0                tiles unpowered; to ``RAMP_UP`` when ``power_request`` is 1
-1     ``RAMP_UP``   1                wait for ``power_good``; to ``RAMP_DOWN`` if the request drops
-2     ``START``     1                start the column (below); to ``ON`` when ``column_live``
+1     ``RAMP_UP``   1                wait for ``power_good``; then to ``START``, or to ``RAMP_DOWN``
+                                     if the request has dropped
+2     ``START``     1                start the column (below); to ``ON`` when ``column_live``, to
+                                     ``STOP`` when the request drops or the rail fails
 3     ``ON``        1                traffic; to ``STOP`` when the request drops or the rail fails
 4     ``STOP``      1                stop the column (below); to ``RAMP_DOWN`` when it is stopped
 5     ``RAMP_DOWN`` 0                wait for ``power_good`` to be 0; then to ``OFF``
@@ -238,7 +240,7 @@ exchange domain:
    copied into the exchange domain and becomes the active offset.
 #. The tile reset is released once it has been held for 16 cycles with no
    offset write waiting or being copied, so a write during the hold
-   lengthens it. A write acknowledged before ``rst_n`` rises, or before the
+   lengthens it. A write of a new value acknowledged before ``rst_n`` rises, or before the
    write of 1 to ``power_request``, is the active offset when the tiles leave
    reset. A write during a start takes effect at that start or at the next
    one. Tile ``t`` leaves reset ``t + 1`` cycles after the head releases it,
@@ -257,8 +259,9 @@ If ``pwr_col_good`` falls while the sequencer is in ``START`` or ``ON``, the
 sequencer stops the column at once, clears ``power_request`` and sets
 ``power_fault``. The clamps close about two ``reg_clk`` and three ``clk``
 cycles after the fall, because the signal passes two synchronizers. If
-``power_request`` is cleared during ``RAMP_UP`` the sequencer goes straight
-to ``RAMP_DOWN``.
+``power_request`` is cleared during ``RAMP_UP`` the sequencer still waits for
+``power_good`` and then goes to ``RAMP_DOWN``, so the regulator always
+finishes a cycle that it has begun before the column counts as off.
 
 While the clamps are closed, ``spine_up_data``, ``spine_up_valid`` and the
 tile part of ``spine_sync_req`` are 0, whatever the tiles drive. While the
@@ -289,7 +292,8 @@ Both together       Cold start. Every register is reset. ``power_request`` and `
                     clock runs (``START``, ``ON`` or ``STOP``) the clock keeps running with the
                     tiles held in reset, which clears every word in flight, every offset line
                     and the processor outputs. A column that is stopping finishes its 16-cycle
-                    drain after the reset ends, so a short pulse still reaches tile 7. The sequencer and
+                    drain, a full 16 cycles after the reset ends, so a short pulse still
+                    reaches tile 7. The sequencer and
                     the registers keep their state and ``pwr_col_enable`` stays 1. When
                     ``rst_n`` ends, a column that was on restarts as in `Power sequencing`_ and
                     is live again about 60 cycles later, with the offset last written to
@@ -312,7 +316,10 @@ No port accepts a transfer while the logic behind it is in reset:
   formulas above give, so ``proc_rx`` can carry words before
   ``column_live`` rises. ``spine_up`` and ``spine_sync_req`` stay 0 until the
   clamps open. No word or barrier request that entered before a reset, or
-  before a power cycle, leaves the column after it.
+  before a power cycle, leaves a tile after the reset has reached it. Tile
+  ``t`` is reached ``t + 1`` cycles after the head, so with a pulse of a few
+  cycles the lower tiles can still deliver old words after ``rst_n`` has
+  risen.
 
 Where requests meet
 -------------------
@@ -325,8 +332,8 @@ A write to ``COLUMN_OFFSET`` during traffic         register updated, arrivals u
                                                     next tile reset
 Two writes to ``COLUMN_OFFSET`` before a tile reset the last accepted value becomes active
 A write while the previous value is being copied    copied after the copy in progress ends
-A write to ``power_request`` during a sequence      the sequence in progress completes its current
-                                                    state first (see the state table)
+A write of 0 to ``power_request`` during a power-up ``RAMP_UP`` waits for ``power_good`` first;
+                                                    ``START`` and ``ON`` stop at once
 ``rst_n`` and a power-down at once                  the column stops and stays off
 =================================================== ================================================
 

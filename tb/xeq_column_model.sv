@@ -62,6 +62,7 @@ class xeq_column_model;
 
   // admission and checking state, one entry per clk cycle
   int offset_history [HISTORY];
+  int drain_offset_history [HISTORY];
   longint up_dead_history [HISTORY];
   longint up_unsure_history [HISTORY];
   longint down_dead_history [HISTORY];
@@ -83,6 +84,8 @@ class xeq_column_model;
   real start_ns;
   real last_kill_ns;
   int active_offset;
+  int drain_offset;
+  real drain_until_ns;
   bit exchange_reset;
   real exchange_reset_end_ns;
   longint last_up_dead;
@@ -97,6 +100,7 @@ class xeq_column_model;
   longint up_words_checked;
   longint down_words_checked;
   longint sync_checked;
+  longint release_checked;
   bit [31:0] pairs_seen [PROCESSORS];
   bit awaiting_first_word;
   real first_word_ns;
@@ -113,6 +117,7 @@ class xeq_column_model;
   bit edge_cold;
   real start_since;
   real stop_since;
+  real drain_floor_ns;
   bit all_off;
   bit any_off;
   real all_off_since;
@@ -150,6 +155,8 @@ class xeq_column_model;
     start_ns = 0.0;
     last_kill_ns = 0.0;
     active_offset = 0;
+    drain_offset = 0;
+    drain_until_ns = -1.0;
     exchange_reset = 1;
     exchange_reset_end_ns = 0.0;
     last_up_dead = 0;
@@ -162,6 +169,7 @@ class xeq_column_model;
     up_words_checked = 0;
     down_words_checked = 0;
     sync_checked = 0;
+    release_checked = 0;
     awaiting_first_word = 0;
     first_word_ns = -1.0;
     for (int i = 0; i < PROCESSORS; i++) pairs_seen[i] = '0;
@@ -174,6 +182,7 @@ class xeq_column_model;
       sync_req_history[i] = 0;
       sync_done_history[i] = 0;
       offset_history[i] = 0;
+      drain_offset_history[i] = -1;
       up_dead_history[i] = 0;
       up_unsure_history[i] = 0;
       down_dead_history[i] = 0;
@@ -192,6 +201,7 @@ class xeq_column_model;
     edge_cold = 1;
     start_since = -1.0;
     stop_since = -1.0;
+    drain_floor_ns = -1.0;
     all_off = 0;
     any_off = 1;
     all_off_since = 0.0;
@@ -245,10 +255,21 @@ class xeq_column_model;
     kill(t, 2 * reg_ns + 6 * clk_ns, 2 * reg_ns + 18 * clk_ns);
   endfunction
 
-  // Close the clamps on a fall of pwr_col_good in START or ON
+  // A write of 0 in START or ON stops a column whose start has gone out, so it drains first
+  function void stop_floor(real t);
+    if ((sequencer_set_before & ~(state_mask(START) | state_mask(ON))) == '0)
+      drain_floor_ns = t + xeq_pkg::DRAIN_CYCLES * clk_ns;
+  endfunction
+
+  // Close the clamps on a fall of pwr_col_good in START or ON. The sequencer sees the fall through
+  // two reg_clk stages and then drains for 16 cycles, so pwr_col_enable holds at least that long.
+  // A fall in RAMP_UP keeps the floor too, because a start that follows stops the same way; only a
+  // dropped request lets RAMP_UP turn the rail off sooner, and reg_edge clears the floor for that.
   function void kill_fault(real t);
     kill(t, 3 * reg_ns + 6 * clk_ns, 0.0);
     tiles_off(t);
+    if ((sequencer_set & (state_mask(STOP) | state_mask(RAMP_DOWN) | state_mask(OFF))) == '0)
+      drain_floor_ns = t + 2 * reg_ns + xeq_pkg::DRAIN_CYCLES * clk_ns;
   endfunction
 
   // Clear the spine registers and the tiles on rst_n
@@ -259,8 +280,15 @@ class xeq_column_model;
 
   // Restart a column that was on when rst_n ends
   function void end_exchange_reset(real t);
+    bit [31:0] stopping;
     exchange_reset = 0;
     exchange_reset_end_ns = t;
+
+    // a column that is stopping drains after the reset ends
+    stopping = state_mask(STOP) | tuple_mask(ON, 0, -1);
+    if ((sequencer_set & state_mask(STOP)) != '0 && (sequencer_set & ~stopping) == '0 &&
+        drain_floor_ns < t + xeq_pkg::DRAIN_CYCLES * clk_ns)
+      drain_floor_ns = t + xeq_pkg::DRAIN_CYCLES * clk_ns;
     if ((sequencer_set & (state_mask(START) | state_mask(ON))) != '0) start(t);
   endfunction
 
@@ -290,12 +318,22 @@ class xeq_column_model;
       tiles_powered = 1;
       down_check_at = t + reg_ns + 14 * clk_ns;
     end
-    active_offset = column_offset;
+    activate_offset();
     started = 1;
     start_ns = t;
     busy_excuse_ns = t;
     awaiting_first_word = 1;
     first_word_ns = -1.0;
+  endfunction
+
+  // A restart soon after a kill finds words of the old offset still in the tiles that the
+  // reset has not reached yet; they may leave until the kill's down delay has passed.
+  function void activate_offset();
+    if (active_offset != column_offset && drain_until_ns < last_kill_ns + 24 * clk_ns) begin
+      drain_offset = active_offset;
+      drain_until_ns = last_kill_ns + 24 * clk_ns;
+    end
+    active_offset = column_offset;
   endfunction
 
   function void confirm_live(real t);
@@ -347,6 +385,7 @@ class xeq_column_model;
     down_dead_history[slot] = last_down_dead;
     down_unsure_history[slot] = last_down_unsure;
     offset_history[slot] = active_offset;
+    drain_offset_history[slot] = (t < drain_until_ns) ? drain_offset : -1;
     up_checked_history[slot] = up_checked;
     down_checked_history[slot] = down_checked;
   endfunction
@@ -405,9 +444,13 @@ class xeq_column_model;
     longint c_select;
     int entry_slot;
     int select_slot;
+    int drain_off;
+    int drain_slot;
     bit want;
+    bit drain_want;
     slot = int'(k % HISTORY);
     off = offset_history[slot];
+    drain_off = drain_offset_history[slot];
 
     // up lanes and the barrier request
     if (up_checked_history[slot]) begin
@@ -448,9 +491,15 @@ class xeq_column_model;
       c = k - (DOWN_LATENCY + off);
       entry_slot = int'(c % HISTORY);
       expect_class = classify(c_select, k, 0);
+      drain_slot = int'((k - (DOWN_LATENCY + drain_off)) % HISTORY);
       for (int i = 0; i < PROCESSORS; i++) begin
         int lane;
         lane = int'(select_history[select_slot][SELECT_BITS*i +: SELECT_BITS]);
+
+        // old offset's word from a tile that the reset has not reached yet
+        if (drain_off >= 0 && expect_class == EXPECT_EITHER && rx_valid[i] && down_valid_history[drain_slot][lane] &&
+            rx_data[32*i +: 32] == down_data_history[drain_slot][32*lane +: 32])
+          continue;
         if (compare_word(t, k, "proc_rx processor", i, expect_class, rx_valid[i],
                          rx_data[32*i +: 32], down_valid_history[entry_slot][lane],
                          down_data_history[entry_slot][32*lane +: 32], c)) begin
@@ -463,15 +512,18 @@ class xeq_column_model;
       entry_slot = int'(c % HISTORY);
       expect_class = classify(c, k, 0);
       want = sync_done_history[entry_slot];
+      drain_want = (drain_off >= 0) ? sync_done_history[int'((k - (UP_LATENCY + drain_off)) % HISTORY)] : want;
       for (int i = 0; i < PROCESSORS; i++) begin
         if ((expect_class == EXPECT_ZERO && sync_done[i] !== 1'b0) ||
             (expect_class == EXPECT_EXACT && sync_done[i] !== want) ||
-            (expect_class == EXPECT_EITHER && sync_done[i] !== 1'b0 && sync_done[i] !== want))
+            (expect_class == EXPECT_EITHER && sync_done[i] !== 1'b0 && sync_done[i] !== want &&
+             sync_done[i] !== drain_want))
           error(t, $sformatf("cycle %0d proc_sync_done %0d is %0b, expected %s %0b (entered cycle %0d)",
                              k, i, sync_done[i], class_name(expect_class), want, c));
       end
       if (expect_class == EXPECT_EXACT && sync_done != '0 && sync_done != '1)
         error(t, $sformatf("cycle %0d proc_sync_done %08h does not change in one cycle", k, sync_done));
+      else if (expect_class == EXPECT_EXACT) release_checked++;
     end
   endfunction
 
@@ -556,6 +608,8 @@ class xeq_column_model;
                   else if (good_level == 1) next_state = START;
                 end
                 START: begin
+                  // A dropped request may stop the start at once or after it completes
+                  if (good_level == 1 && request_level == 0) found = tuple_bit(STOP, next_request, next_fault);
                   if (good_level == 0) begin
                     next_state = STOP;
                     next_request = 0;
@@ -688,6 +742,8 @@ class xeq_column_model;
       refused = NO;
     end
     if (accept == YES) apply_write(t);
+    if (write_request == 0 && (sequencer_set_before & state_mask(RAMP_UP)) != '0) drain_floor_ns = -1.0;
+    if (accept == YES && write_request == 0) stop_floor(t);
     if (accept == YES && write_request == 0 && (sequencer_set_before & state_mask(ON)) != '0) kill_stop(t);
     if ((sequencer_set & state_mask(START)) != '0 && (sequencer_set_before & state_mask(START)) == '0) start(t);
     if (port_reset == YES) refused = NO;
@@ -711,7 +767,7 @@ class xeq_column_model;
         refused = NO;
 
         // A copy that lands during the start hold lengthens it and becomes active
-        if (started && up_admit != LIVE && t - start_ns <= 12 * clk_ns) active_offset = column_offset;
+        if (started && up_admit != LIVE && t - start_ns <= 12 * clk_ns) activate_offset();
       end
       busy_excuse_ns = t;
     end

@@ -3,7 +3,6 @@ module xeq_column_tb;
   import xeq_pkg::*;
 
   localparam real REG_PERIOD_NS = 5.0;
-  localparam real REG_PHASE_NS = 1.37;
   localparam int MAX_OFFSET = OFFSET_DEPTH - 7;
   localparam int ADDR_IDENT = 0;
   localparam int ADDR_POWER_CONTROL = 1;
@@ -12,6 +11,7 @@ module xeq_column_tb;
   localparam int STATE_OFF = 0;
   localparam int STATE_RAMP_UP = 1;
   localparam int STATE_ON = 3;
+  localparam int STATE_STOP = 4;
   localparam int STATE_RAMP_DOWN = 5;
   localparam real WATCHDOG_NS = 20000.0;
 
@@ -19,6 +19,7 @@ module xeq_column_tb;
   string test_name = "workload";
   int seed = 1;
   real period_ns = 1.0;
+  real reg_phase_ns = 1.37;
   bit configured = 0;
 
   // exchange ports
@@ -170,7 +171,7 @@ module xeq_column_tb;
     longint reg_phase;
     half_ps = longint'(period_ns * 500.0);
     clk_phase = time_ps % half_ps;
-    reg_phase = (time_ps - longint'(REG_PHASE_NS * 1000.0)) % longint'(REG_PERIOD_NS * 500.0);
+    reg_phase = (time_ps - longint'(reg_phase_ns * 1000.0)) % longint'(REG_PERIOD_NS * 500.0);
     if (reg_phase < 0) reg_phase += longint'(REG_PERIOD_NS * 500.0);
     return clk_phase < 40 || clk_phase > half_ps - 40 ||
            reg_phase < 40 || reg_phase > longint'(REG_PERIOD_NS * 500.0) - 40;
@@ -214,14 +215,15 @@ module xeq_column_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     if (period_ns <= 0.0) period_ns = 1.0;
+    if (!$value$plusargs("reg_phase_ns=%f", reg_phase_ns)) reg_phase_ns = 1.37;
     traffic_state = mix(longint'(seed) * 3 + 1);
     register_state = mix(longint'(seed) * 3 + 2);
     async_state = mix(longint'(seed) * 3 + 3);
     choice_state = mix(longint'(seed) * 3 + 4);
     regulator_state = mix(longint'(seed) * 3 + 5);
     model = new(period_ns, REG_PERIOD_NS);
-    $display("test %s, seed %0d, clk period %0.3f ns, offset depth %0d", test_name, seed, period_ns,
-             OFFSET_DEPTH);
+    $display("test %s, seed %0d, clk period %0.3f ns, reg_clk phase %0.3f ns, offset depth %0d", test_name, seed,
+             period_ns, reg_phase_ns, OFFSET_DEPTH);
     configured = 1;
   end
 
@@ -232,7 +234,7 @@ module xeq_column_tb;
 
   initial begin
     wait (configured);
-    #(REG_PHASE_NS);
+    #(reg_phase_ns);
     forever begin
       reg_clk = 1;
       #(REG_PERIOD_NS / 2.0);
@@ -289,9 +291,23 @@ module xeq_column_tb;
   always @(negedge pwr_col_enable or negedge pwr_col_good)
     if (configured) model.tiles_off($realtime);
 
-  always @(posedge pwr_col_enable)
+  real enable_rise_ns = -1.0;
+
+  always @(posedge pwr_col_enable) begin
+    enable_rise_ns = $realtime;
     if (judge_registers && !scan_mode && (pwr_col_good || $realtime - good_fall_ns < REG_PERIOD_NS))
       fail("pwr_col_enable rose before pwr_col_good was seen low");
+  end
+
+  // Rail drops only after the tiles have drained
+  real enable_fall_ns = -1.0;
+
+  always @(negedge pwr_col_enable) begin
+    enable_fall_ns = $realtime;
+    if (judge_registers && !scan_mode && $realtime < model.drain_floor_ns)
+      fail($sformatf("pwr_col_enable fell %0.1f ns before the 16-cycle drain of the stop could end",
+                     model.drain_floor_ns - $realtime));
+  end
 
   // Exchange stimulus
 
@@ -386,6 +402,13 @@ module xeq_column_tb;
 
   real master_free_ns = -1.0;
   int reg_accesses = 0;
+  int ack_count = 0;
+  real ack_rise_ns = -1.0;
+
+  always @(posedge reg_ack) begin
+    ack_count++;
+    ack_rise_ns = $realtime;
+  end
 
   task automatic reg_access(input bit write, input bit [7:0] addr, input bit [31:0] wdata,
                             output bit [31:0] rdata);
@@ -441,7 +464,7 @@ module xeq_column_tb;
 
   task automatic cold_start();
     note("cold start with rst_n and reg_rst_n asserted");
-    wait_until(4 * REG_PERIOD_NS + REG_PHASE_NS + 0.3);
+    wait_until(4 * REG_PERIOD_NS + reg_phase_ns + 0.3);
     judge_registers = 1;
     model.cold_reset_acted($realtime);
     wait_until(async_time(100.0 + async_between(0.0, 5.0)));
@@ -467,6 +490,10 @@ module xeq_column_tb;
     end while (status[2:0] != state);
   endtask
 
+  // An offset copy in progress lengthens the reset hold of a start
+  real copy_allowance_ns = 0.0;
+  real hold_write_ns = -1.0;
+
   task automatic wait_live(real timeout_ns);
     bit [31:0] status;
     real limit;
@@ -484,8 +511,13 @@ module xeq_column_tb;
     if (tx_percent == 100 && !scan_mode && model.first_word_ns >= 0.0) begin
       if (model.first_word_ns < model.start_ns + (RESET_HOLD_CYCLES + CLAMP_DELAY_CYCLES) * period_ns)
         fail("clamps opened before the reset hold and the clamp delay had passed");
-      if (model.first_word_ns > model.start_ns + REG_PERIOD_NS + 90 * period_ns)
-        fail("clamps opened more than 90 cycles after the start");
+      if (hold_write_ns >= 0.0 &&
+          model.first_word_ns < hold_write_ns + (RESET_HOLD_CYCLES + CLAMP_DELAY_CYCLES) * period_ns)
+        fail($sformatf("clamps opened %0.1f ns after an offset write in the reset hold, which restarts the hold",
+                       model.first_word_ns - hold_write_ns));
+      if (model.first_word_ns > model.start_ns + REG_PERIOD_NS + 90 * period_ns + copy_allowance_ns)
+        fail($sformatf("clamps opened more than %0.1f ns after the start",
+                       REG_PERIOD_NS + 90 * period_ns + copy_allowance_ns));
     end
   endtask
 
@@ -552,6 +584,32 @@ module xeq_column_tb;
     note($sformatf("offset %0d: all %0d processor-lane pairs delivered at cycle c + %0d",
                    offset, PROCESSORS * LANES, 11 + offset));
     for (int i = 0; i < PROCESSORS; i++) model.pairs_seen[i] = '0;
+  endtask
+
+  function automatic int offset_other_than(int first, int second);
+    int value;
+    do value = choice_below(MAX_OFFSET + 1); while (value == first || value == second);
+    return value;
+  endfunction
+
+  // Every path must arrive at the new offset once the column is live again
+  task automatic check_arrivals(int offset);
+    longint up_before;
+    longint down_before;
+    longint request_before;
+    longint release_before;
+    up_before = model.up_words_checked;
+    down_before = model.down_words_checked;
+    request_before = model.sync_checked;
+    release_before = model.release_checked;
+    wait_cycles(40 + 2 * offset);
+    if (model.active_offset != offset) fail($sformatf("model offset %0d, expected %0d", model.active_offset, offset));
+    if (model.up_words_checked == up_before || model.down_words_checked == down_before ||
+        model.sync_checked == request_before || model.release_checked == release_before)
+      fail($sformatf("offset %0d: a path went unchecked after the restart", offset));
+    note($sformatf("offset %0d: %0d up words, %0d receive words, %0d barrier requests, %0d releases on time",
+                   offset, model.up_words_checked - up_before, model.down_words_checked - down_before,
+                   model.sync_checked - request_before, model.release_checked - release_before));
   endtask
 
   task automatic finish_pass();
@@ -716,6 +774,214 @@ module xeq_column_tb;
     wait_cycles(300);
   endtask
 
+  // Two offset writes, the second while the first is copied, and rst_n rising spacing_ns after the
+  // second acknowledge. The accept edge of the second write is known from the first one, so the
+  // pulse can start before it.
+  task automatic offset_race_reset(int early, int late, int gap, real spacing_ns, real hold_ns);
+    int acks;
+    int apart;
+    real planned_ack_ns;
+    real fall_ns;
+    real rise_ns;
+    acks = ack_count;
+    apart = (gap == 0) ? 2 : gap + 3;
+    fork
+      begin
+        reg_write_word(ADDR_COLUMN_OFFSET, early);
+        wait_reg_cycles(gap);
+        reg_write_word(ADDR_COLUMN_OFFSET, late);
+      end
+      begin
+        wait (ack_count == acks + 1);
+        planned_ack_ns = ack_rise_ns + apart * REG_PERIOD_NS;
+        rise_ns = async_time(planned_ack_ns + spacing_ns);
+        fall_ns = async_time(rise_ns - hold_ns);
+        pulse_exchange_reset_at(fall_ns, rise_ns);
+      end
+    join
+    if (ack_count != acks + 2 || ack_rise_ns < planned_ack_ns - 0.01 || ack_rise_ns > planned_ack_ns + 0.01)
+      fail($sformatf("second write acknowledged at %0.3f ns, planned for %0.3f ns", ack_rise_ns, planned_ack_ns));
+    note($sformatf("column_offset %0d then %0d, acknowledged %0d reg_clk cycles apart; rst_n low from %0.1f to %0.1f ns after the second reg_ack",
+                   early, late, apart, fall_ns - planned_ack_ns, rise_ns - planned_ack_ns));
+    wait_live(600.0);
+    check_arrivals(late);
+  endtask
+
+  // Two offset writes, then the write of 1 to power_request and a rail that rises in rise_ns
+  task automatic offset_race_power_up(int early, int late, int gap, int spacing, real rise_ns);
+    real second_ack_ns;
+    rise_min_ns = rise_ns;
+    rise_max_ns = rise_ns;
+    reg_write_word(ADDR_COLUMN_OFFSET, early);
+    wait_reg_cycles(gap);
+    reg_write_word(ADDR_COLUMN_OFFSET, late);
+    second_ack_ns = ack_rise_ns;
+    wait_reg_cycles(spacing);
+    reg_write_word(ADDR_POWER_CONTROL, 32'h1);
+    note($sformatf("column_offset %0d then %0d, power_request acknowledged %0d reg_clk cycles later, rail rise %0.1f ns",
+                   early, late, int'((ack_rise_ns - second_ack_ns) / REG_PERIOD_NS + 0.5), rise_ns));
+    wait_live(2000.0);
+    check_arrivals(late);
+    power_down();
+  endtask
+
+  // A write accepted in the reset hold restarts its 16 cycles, and the hold ends 16 cycles after the
+  // copy, which is over when offset_busy reads 0. A write needs its register edge and a synchronizer to
+  // reach the exchange domain, so only one accepted two reg_clk cycles before the hold can end is sure
+  // to lengthen it; the upper bound allows the same two cycles for the read.
+  task automatic offset_write_in_hold(int value, real lead_ns);
+    bit [31:0] status;
+    real fall_ns;
+    real rise_ns;
+    real quiet_ns;
+    int acks;
+    fall_ns = async_time($realtime + 3.0 * REG_PERIOD_NS);
+    rise_ns = async_time(fall_ns + async_between(3.0, 8.0) * period_ns);
+    acks = ack_count;
+    fork
+      pulse_exchange_reset_at(fall_ns, rise_ns);
+      begin
+        wait_until(rise_ns - lead_ns);
+        reg_write_word(ADDR_COLUMN_OFFSET, value);
+      end
+    join
+    if (ack_count != acks + 1) fail("offset write in the hold not acknowledged once");
+    hold_write_ns = (ack_rise_ns < rise_ns + RESET_HOLD_CYCLES * period_ns - 2 * REG_PERIOD_NS) ? ack_rise_ns : -1.0;
+    note($sformatf("column_offset %0d accepted %0.1f ns after rst_n rose", value, ack_rise_ns - rise_ns));
+    do read_status(status); while (status[5]);
+    quiet_ns = ack_rise_ns;
+    wait_live(600.0);
+    hold_write_ns = -1.0;
+    if (model.first_word_ns > quiet_ns + (RESET_HOLD_CYCLES + CLAMP_DELAY_CYCLES) * period_ns + 2 * REG_PERIOD_NS)
+      fail($sformatf("clamps opened %0.1f ns after offset_busy read 0; the hold ends 16 cycles after the copy",
+                     model.first_word_ns - quiet_ns));
+    note($sformatf("first spine_up word %0.1f ns after offset_busy read 0", model.first_word_ns - quiet_ns));
+    check_arrivals(value);
+  endtask
+
+  task automatic run_offset_race();
+    int active;
+    active = choice_below(MAX_OFFSET + 1);
+    cold_start();
+    traffic(100, 100, 0, 0);
+    reg_write_word(ADDR_COLUMN_OFFSET, active);
+    power_up();
+    wait_cycles(100);
+    copy_allowance_ns = 30 * REG_PERIOD_NS;
+
+    // rst_n rising from within the second ack cycle to eight reg_clk cycles after it
+    for (int step = 0; step < 24; step++) begin
+      int early;
+      int late;
+      real spacing_ns;
+      real hold_ns;
+      early = offset_other_than(active, active);
+      late = offset_other_than(active, early);
+      spacing_ns = 0.3 + 1.7 * step + async_between(0.0, 0.6);
+      if (step % 2 == 0 || spacing_ns < 4.0 * period_ns) hold_ns = async_between(3.0, 8.0) * period_ns;
+      else hold_ns = spacing_ns - async_between(0.2, 1.0);
+      offset_race_reset(early, late, step % 3, spacing_ns, hold_ns);
+      active = late;
+    end
+
+    // a new offset written around the rise of a short rst_n pulse
+    for (int step = 0; step < 6; step++) begin
+      int value;
+      value = offset_other_than(active, active);
+      offset_write_in_hold(value, 9.5 - 1.6 * step + async_between(0.0, 0.5));
+      active = value;
+    end
+
+    // power-up right behind the second write
+    power_down();
+    for (int step = 0; step < 10; step++) begin
+      int early;
+      int late;
+      early = offset_other_than(active, active);
+      late = offset_other_than(active, early);
+      offset_race_power_up(early, late, step % 2, step % 3, 1.0 + 2.3 * step + async_between(0.0, 1.0));
+      active = late;
+    end
+  endtask
+
+  // Rail that falls again high_ns after it rose, so that the stop comes from START before the start
+  // has been seen back in the register domain. STATUS is read back to back throughout. A reset_end_ns
+  // of 0 or more holds rst_n from before the request until that long after the rise.
+  task automatic rail_glitch(real high_ns, real reset_end_ns, output bit stopped);
+    bit [31:0] status;
+    real fall_ns;
+    real limit;
+    real good_rise_ns;
+    fall_ns = -1.0;
+    stopped = 0;
+    limit = $realtime + 2000.0;
+    rail_hold = 0;
+    if (reset_end_ns >= 0.0) begin
+      rst_n = 0;
+      model.kill_exchange_reset($realtime);
+    end
+    reg_write_word(ADDR_POWER_CONTROL, 32'h1);
+    fork
+      begin
+        wait (pwr_col_good === 1'b1);
+        good_rise_ns = $realtime;
+        fall_ns = async_time($realtime + high_ns);
+        wait_until(fall_ns);
+        rail_hold = 1;
+        if (reset_end_ns >= 0.0) begin
+          wait_until(async_time(good_rise_ns + reset_end_ns));
+          rst_n = 1;
+          model.end_exchange_reset($realtime);
+        end
+      end
+      do begin
+        read_status(status);
+        if (status[2:0] == STATE_STOP) stopped = 1;
+        if ($realtime > limit) fail($sformatf("sequencer stuck after a rail glitch, STATUS %08h", status));
+      end while (fall_ns < 0.0 || $realtime < fall_ns + 8 * REG_PERIOD_NS ||
+                 (status[2:0] != STATE_OFF && status[2:0] != STATE_RAMP_UP));
+    join
+
+    // a glitch that the synchronizer missed leaves the sequencer waiting in RAMP_UP
+    if (status[2:0] == STATE_RAMP_UP) begin
+      if (stopped) fail($sformatf("STOP seen, then RAMP_UP, STATUS %08h", status));
+      note($sformatf("rail up for %0.1f ns, not seen by the sequencer", high_ns));
+      reg_write_word(ADDR_POWER_CONTROL, 32'h0);
+      wait_state(STATE_OFF, 1000.0);
+    end else begin
+      if (!stopped) fail($sformatf("OFF after a rail glitch with no STOP seen, STATUS %08h", status));
+      if (!status[7]) fail($sformatf("power_fault not set by a glitch in START, STATUS %08h", status));
+      read_expect(ADDR_POWER_CONTROL, 0);
+      note($sformatf("rail up for %0.1f ns: stopped from START, pwr_col_enable fell %0.1f ns after pwr_col_good",
+                     high_ns, enable_fall_ns - fall_ns));
+    end
+    wait_reg_cycles(4);
+  endtask
+
+  // Write 0 to power_request lead_ns after the rail rises, with the rise timed to the enable
+  task automatic request_drop_near_rise(real lead_ns);
+    bit [31:0] status;
+    real rise_ns;
+    rise_min_ns = 20.0 + async_between(0.0, 5.0);
+    rise_max_ns = rise_min_ns;
+    reg_write_word(ADDR_POWER_CONTROL, 32'h1);
+    if (pwr_col_enable !== 1'b1) @(posedge pwr_col_enable);
+    rise_ns = async_time(enable_rise_ns + rise_min_ns);
+    wait_until(rise_ns + lead_ns);
+    reg_write_word(ADDR_POWER_CONTROL, 32'h0);
+    read_status(status);
+    note($sformatf("power_request dropped %0.1f ns after the rail rise, acknowledged %0.1f ns after it, STATUS %08h",
+                   lead_ns, ack_rise_ns - rise_ns, status));
+    wait_state(STATE_OFF, 2000.0);
+
+    // RAMP_DOWN may take OFF on a power_good sample from before the rise; let the rail fall first
+    read_status(status);
+    if (status[4]) begin
+      note($sformatf("OFF with the rail still up, STATUS %08h; waiting for power_good 0", status));
+      do read_status(status); while (status[4]);
+    end
+  endtask
+
   task automatic run_power_cycle();
     bit [31:0] status;
     rise_min_ns = 20.0;
@@ -751,6 +1017,16 @@ module xeq_column_tb;
     rise_max_ns = 300.0;
     power_up();
     wait_cycles(300);
+    power_down();
+
+    // request dropped around the edge at which the sequencer sees the rail
+    note("power request dropped as the rail rises");
+    for (int step = 0; step < 8; step++)
+      request_drop_near_rise(REG_PERIOD_NS * (0.6 * step - 2.0) + async_between(0.0, 1.0));
+    rise_min_ns = 20.0;
+    rise_max_ns = 120.0;
+    power_up();
+    wait_cycles(100);
   endtask
 
   task automatic run_exchange_reset();
@@ -807,6 +1083,31 @@ module xeq_column_tb;
     wait_cycles(300);
     read_status(status);
     if (status[2:0] != STATE_OFF || status[3]) fail($sformatf("column did not stay off, STATUS %08h", status));
+
+    // short rst_n pulses from the stop edge on, while the sequencer waits in STOP
+    note("short rst_n pulses as the column stops");
+    for (int step = 0; step < 8; step++) begin
+      int acks;
+      real stop_ns;
+      real fall_ns;
+      real rise_ns;
+      power_up();
+      wait_cycles(40);
+      acks = ack_count;
+      fork
+        reg_write_word(ADDR_POWER_CONTROL, 32'h0);
+        begin
+          wait (ack_count == acks + 1);
+          stop_ns = ack_rise_ns;
+          fall_ns = async_time(stop_ns + 0.3 + 2.7 * step + async_between(0.0, 0.5));
+          rise_ns = async_time(fall_ns + async_between(3.0, 8.0) * period_ns + 2.0 * (step % 4) * REG_PERIOD_NS);
+          pulse_exchange_reset_at(fall_ns, rise_ns);
+        end
+      join
+      wait_state(STATE_OFF, 2000.0);
+      note($sformatf("rst_n low from %0.1f to %0.1f ns after the stop edge, pwr_col_enable fell %0.1f ns after it",
+                     fall_ns - stop_ns, rise_ns - stop_ns, enable_fall_ns - stop_ns));
+    end
   endtask
 
   task automatic run_register_reset();
@@ -993,6 +1294,36 @@ module xeq_column_tb;
     reg_write_word(ADDR_POWER_CONTROL, 32'h1);
     wait_live(2000.0);
     wait_cycles(200);
+    power_down();
+
+    // rail falls again within three reg_clk cycles of its rise, in stops that follow earlier ones
+    note("rail glitches as START is entered");
+    rise_min_ns = 10.0;
+    rise_max_ns = 40.0;
+    begin
+      int stops;
+      stops = 0;
+      for (int step = 0; step < 9; step++) begin
+        bit stopped;
+        rail_glitch(REG_PERIOD_NS * (0.8 + 0.25 * step) + async_between(0.0, 0.5), -1.0, stopped);
+        stops += stopped;
+      end
+      if (stops < 4) fail($sformatf("only %0d of 9 rail glitches stopped the column from START", stops));
+      note($sformatf("%0d of 9 rail glitches stopped the column from START", stops));
+    end
+
+    // the same with rst_n held from before the request to around the stop, so the exchange
+    // domain cannot answer the start and drains only after the reset ends
+    note("rail glitches with rst_n asserted");
+    for (int step = 0; step < 6; step++) begin
+      bit stopped;
+      rail_glitch(REG_PERIOD_NS * (1.0 + 0.3 * step) + async_between(0.0, 0.5), 4.0 + 4.3 * step, stopped);
+      if (!stopped) fail("rail glitch under rst_n did not stop the column from START");
+    end
+    rail_hold = 0;
+    reg_write_word(ADDR_POWER_CONTROL, 32'h1);
+    wait_live(2000.0);
+    wait_cycles(100);
   endtask
 
   task automatic run_scan_mode();
@@ -1040,6 +1371,7 @@ module xeq_column_tb;
       "barrier": run_barrier();
       "invalid": run_invalid();
       "offset_write": run_offset_write();
+      "offset_race": run_offset_race();
       "power_cycle": run_power_cycle();
       "exchange_reset": run_exchange_reset();
       "register_reset": run_register_reset();

@@ -59,11 +59,11 @@ module xeq_power_sequencer (
           state_next = RAMP_UP;
         end
       end
+      // Wait for the rail even when the request drops, so that RAMP_DOWN never
+      // takes a power good sampled before the rail rose as the end of the cycle
       RAMP_UP: begin
-        if (!power_request) begin
-          state_next = RAMP_DOWN;
-        end else if (power_good) begin
-          state_next = START;
+        if (power_good) begin
+          state_next = power_request ? START : RAMP_DOWN;
         end
       end
       START: begin
@@ -95,7 +95,6 @@ module xeq_power_sequencer (
   end
 
   // Register the state and its outputs
-  // The run request waits in START until the offset copy is done, then holds until STOP.
   always_ff @(posedge reg_clk) begin
     if (!cold_rst_n) begin
       state <= RAMP_DOWN;
