@@ -1,1 +1,172 @@
 # Project checks and simulations
+
+.PHONY: check-models check-scan check-powercycle check-reset-x check-slvt check-flat check-faults \
+	check-models-on fault-models fault-scan-cut fault-scan-held fault-powercycle fault-reset-x \
+	fault-slvt fault-flat-setup fault-flat-hold
+
+# Databases or netlists to check, the placed ones unless given, for example
+# make check-scan COLUMN_DB=build/xeq_column/final/xeq_column.odb TILE_DB=build/xeq_tile/final/xeq_tile.odb
+COLUMN_DB ?= $(COLUMN)/place/xeq_column.odb
+TILE_DB ?= $(TILE)/place/xeq_tile.odb
+
+CHECKS ?= $(BUILD)/checks
+NETLISTS := $(BUILD)/checks/netlists
+FAULTS := $(BUILD)/checks/faults
+MODELS := $(CHECKS)/cells/asap7_cells.v
+PYTHON := python3
+IVERILOG := iverilog -g2012
+SIM_TIMEOUT := 3600
+STA_TIMEOUT := 3600
+
+# Write the netlists of the databases when stale, and cell models that cover them
+define netlists
+	column=$$($(PYTHON) scripts/netlist.py $(COLUMN_DB) $(NETLISTS)); \
+	tile=$$($(PYTHON) scripts/netlist.py $(TILE_DB) $(NETLISTS)); \
+	$(PYTHON) scripts/cell_models.py --out $(MODELS) --json $(MODELS:.v=.json) $$column $$tile
+endef
+
+# Run a testbench and pass only on its own verdict line
+define simulate
+	timeout $(SIM_TIMEOUT) vvp -n $1 $2 | tee $3; \
+	grep -q "^$4: PASS" $3 || { echo "$4: FAIL, no PASS verdict in $3"; exit 1; }
+endef
+
+# Cell models, compiled once on their own
+check-models:
+	$(PYTHON) scripts/cell_models.py --out $(MODELS) --json $(MODELS:.v=.json)
+	$(IVERILOG) -o $(MODELS:.v=.vvp) $(MODELS)
+	@echo "cell models: PASS, $(MODELS) compiles"
+
+# Scan shift through every chain
+check-scan:
+	@mkdir -p $(CHECKS)/scan
+	@$(netlists); \
+	$(PYTHON) scripts/scan_chains.py --column $$column --tile $$tile --cells $(MODELS:.v=.json) \
+		--netlists $(NETLISTS) --out $(CHECKS)/scan; \
+	echo "scan shift: compiling $$column with $$tile"; \
+	$(IVERILOG) -o $(CHECKS)/scan/scan_shift.vvp -s scan_shift_tb -I $(CHECKS)/scan \
+		$(MODELS) $$tile $$column tests/sim/scan_shift_tb.sv; \
+	$(call simulate,$(CHECKS)/scan/scan_shift.vvp,,$(CHECKS)/scan/scan_shift.log,scan shift)
+
+# Power cycle and reset from unknown state, one testbench in two modes
+$(CHECKS)/power/power_cycle.vvp: FORCE
+	@mkdir -p $(@D)
+	@$(netlists); \
+	$(PYTHON) scripts/tile_state.py --tile $$tile --cells $(MODELS:.v=.json) --out $(@D)/tile_state.vh; \
+	echo "power cycle: compiling $$column with $$tile"; \
+	$(IVERILOG) -o $@ -s power_cycle_tb -I $(@D) $(MODELS) $$tile $$column tests/sim/power_cycle_tb.sv
+
+check-powercycle: $(CHECKS)/power/power_cycle.vvp
+	@$(call simulate,$<,+mode=cycle,$(CHECKS)/power/power_cycle.log,power cycle)
+
+check-reset-x: $(CHECKS)/power/power_cycle.vvp
+	@$(call simulate,$<,+mode=reset,$(CHECKS)/power/reset.log,power cycle)
+
+# Share of SLVT cells
+check-slvt:
+	$(PYTHON) scripts/vt_share.py --netlists $(NETLISTS) $(TILE_DB) $(COLUMN_DB)
+
+# Flat timing, one corner a session
+# The SPEF beside each database is used where there is one, else parasitics are estimated
+# from placement into the netlist folder.
+TILE_SPEF ?= $(patsubst %.odb,%.spef,$(TILE_DB))
+COLUMN_SPEF ?= $(patsubst %.odb,%.spef,$(COLUMN_DB))
+FLAT_SDC ?= constraints/xeq_column.func.sdc
+
+define estimate_spef
+	if [ ! -f $2 ] || [ $1 -nt $2 ]; then \
+		echo "flat timing: estimating parasitics of $1"; \
+		CHECK_DB=$1 CHECK_SPEF=$2 TILE_VIEW=$(TILE)/views/xeq_tile.slow.lib \
+			$(OPENROAD) scripts/estimate_spef.tcl > $2.log || { tail -n 20 $2.log; exit 1; }; \
+	fi
+endef
+
+check-flat:
+	@mkdir -p $(CHECKS)/flat
+	@column=$$($(PYTHON) scripts/netlist.py $(COLUMN_DB) $(NETLISTS)); \
+	tile=$$($(PYTHON) scripts/netlist.py $(TILE_DB) $(NETLISTS)); \
+	kind=extracted; tile_spef=$(TILE_SPEF); column_spef=$(COLUMN_SPEF); \
+	if [ ! -f $$tile_spef ] || [ ! -f $$column_spef ]; then \
+		kind="estimated from placement, as no SPEF lies beside the databases"; \
+		tile_spef=$${tile%.v}.estimated.spef; column_spef=$${column%.v}.estimated.spef; \
+		$(call estimate_spef,$(TILE_DB),$$tile_spef); \
+		$(call estimate_spef,$(COLUMN_DB),$$column_spef); \
+	fi; \
+	status=0; \
+	for corner in slow fast; do \
+		CORNER=$$corner OUT_DIR=$(CHECKS)/flat TILE_NETLIST=$$tile COLUMN_NETLIST=$$column \
+			TILE_SPEF=$$tile_spef COLUMN_SPEF=$$column_spef SPEF_KIND="$$kind" FLAT_SDC=$(FLAT_SDC) \
+			timeout $(STA_TIMEOUT) sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 \
+			| tee $(CHECKS)/flat/$$corner.log | grep --line-buffered -E "^(flat timing|Error)" || status=1; \
+		echo "flat timing ($$corner): $$(grep -c -E '^Warning 16(48|50)' $(CHECKS)/flat/$$corner.log) SPEF entries" \
+			"not found in the netlists, log $(CHECKS)/flat/$$corner.log"; \
+		grep -q "^flat timing ($$corner): PASS" $(CHECKS)/flat/$$corner.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "flat timing: FAIL"; exit 1; fi; \
+	echo "flat timing: PASS at both corners"
+
+# Bad inputs
+# Each target passes only when its check fails and reports the fault.
+define expect_failure
+	@mkdir -p $(FAULTS)
+	@echo "$1: running the check on a bad input"
+	@if $(MAKE) --no-print-directory $2 > $(FAULTS)/$1.log 2>&1; then \
+		echo "$1: FAIL, the check passed a bad input (log $(FAULTS)/$1.log)"; exit 1; fi
+	@grep -q -E -- "$3" $(FAULTS)/$1.log || { \
+		tail -n 20 $(FAULTS)/$1.log; echo "$1: FAIL, the check failed without reporting /$3/"; exit 1; }
+	@echo "$1: PASS, the check failed: $$(grep -m 1 -E -- "$3" $(FAULTS)/$1.log)"
+endef
+
+# Netlist that scripts/netlist.py writes for a database
+netlist_of = $(if $(filter %.odb,$1),$(NETLISTS)/$(notdir $(patsubst %/,%,$(dir $1)))/$(notdir $(1:.odb=.v)),$1)
+GOOD_TILE = $$($(PYTHON) scripts/netlist.py $(TILE_DB) $(NETLISTS))
+GOOD_COLUMN = $$($(PYTHON) scripts/netlist.py $(COLUMN_DB) $(NETLISTS))
+
+check-faults: check-models fault-models fault-scan-cut fault-scan-held fault-powercycle fault-reset-x \
+		fault-slvt fault-flat-setup fault-flat-hold
+	@echo "check faults: PASS, every check failed on its bad input"
+
+fault-models:
+	$(call expect_failure,$@,check-models-on CASE=tests/cases/unmodelled_cell.v CHECKS=$(FAULTS)/$@,no model for INVx9_ASAP7_75t_L)
+
+check-models-on:
+	$(PYTHON) scripts/cell_models.py --out $(MODELS) --json $(MODELS:.v=.json) $(CASE)
+
+fault-scan-cut:
+	@mkdir -p $(FAULTS)/$@
+	$(PYTHON) tests/cases/cut_scan_chain.py $(GOOD_TILE) $(FAULTS)/$@/xeq_tile.v --chain 5 --position 120
+	$(call expect_failure,$@,check-scan CHECKS=$(FAULTS)/$@ TILE_DB=$(FAULTS)/$@/xeq_tile.v,tile chain 5 cut after 119 flops)
+
+fault-scan-held:
+	@mkdir -p $(FAULTS)/$@
+	$(PYTHON) tests/cases/unheld_clamp.py $(GOOD_COLUMN) $(FAULTS)/$@/xeq_column.v
+	$(call expect_failure,$@,check-scan CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,scan shift: error .*clamp enable .* changed)
+
+fault-powercycle:
+	@mkdir -p $(FAULTS)/$@
+	$(PYTHON) tests/cases/bypass_clamp.py $(GOOD_COLUMN) $(FAULTS)/$@/xeq_column.v
+	$(call expect_failure,$@,check-powercycle CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,spine_up_valid is unknown)
+
+fault-reset-x:
+	@mkdir -p $(FAULTS)/$@
+	$(PYTHON) tests/cases/open_ack_register.py $(GOOD_COLUMN) $(FAULTS)/$@/xeq_column.v
+	$(call expect_failure,$@,check-reset-x CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,reg_ack is unknown)
+
+fault-slvt:
+	@mkdir -p $(FAULTS)/$@
+	$(PYTHON) tests/cases/slvt_heavy.py $(GOOD_TILE) $(FAULTS)/$@/xeq_tile.v --share 40
+	$(call expect_failure,$@,check-slvt CHECKS=$(FAULTS)/$@ TILE_DB=$(FAULTS)/$@/xeq_tile.v,xeq_tile is [0-9.]+% SLVT)
+
+# The slow path is timed with the parasitics of the good databases
+FAULT_TILE_SPEF = $(basename $(call netlist_of,$(TILE_DB))).estimated.spef
+FAULT_COLUMN_SPEF = $(basename $(call netlist_of,$(COLUMN_DB))).estimated.spef
+
+fault-flat-setup:
+	@mkdir -p $(FAULTS)/$@
+	$(PYTHON) tests/cases/slow_tile0_path.py $(GOOD_COLUMN) $(FAULTS)/$@/xeq_column.v --buffers 80
+	@tile=$(GOOD_TILE); $(call estimate_spef,$(TILE_DB),$(FAULT_TILE_SPEF))
+	@column=$(GOOD_COLUMN); $(call estimate_spef,$(COLUMN_DB),$(FAULT_COLUMN_SPEF))
+	$(call expect_failure,$@,check-flat CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v COLUMN_SPEF=$(FAULT_COLUMN_SPEF) TILE_SPEF=$(FAULT_TILE_SPEF),flat timing \(slow\): setup. worst slack .* FAIL)
+
+fault-flat-hold:
+	$(call expect_failure,$@,check-flat CHECKS=$(FAULTS)/$@ FLAT_SDC=tests/cases/flat_hold_margin.sdc,flat timing \(fast\): hold. tile 3 to tile 4 .* FAIL)

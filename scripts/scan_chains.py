@@ -1,0 +1,338 @@
+#!/usr/bin/env python3
+"""Scan chain structure of the column"""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist  # noqa: E402
+
+TOOL = "scan chains"
+HEAD_CHAINS = 8
+TILE_CHAINS = 18
+TILES = 8
+REGISTER_CHAIN = 7
+MAX_LENGTH = 400
+
+
+def say(message):
+    print(f"{TOOL}: {message}", flush=True)
+
+
+class ChainError(Exception):
+    pass
+
+
+def is_scan_flop(graph, instance):
+    entry = graph.cells.get(graph.cell(instance))
+    return entry is not None and entry["kind"] == "flop" and "SI" in entry["inputs"]
+
+
+def next_stops(graph, net, is_end):
+    """Scan elements reached from a net through buffers and inverters"""
+    stops = []
+    pending = [(net, False)]
+    seen = set()
+    while pending:
+        net, inverted = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in graph.loads.get(net, []):
+            if instance == "=":
+                pending.append((pin, inverted))
+            elif instance == "":
+                if is_end(pin):
+                    stops.append(("port", pin, inverted))
+            elif graph.kind(instance) == "block":
+                if pin.startswith("scan_in["):
+                    stops.append((instance, pin, inverted))
+            elif pin == "SI" and is_scan_flop(graph, instance):
+                stops.append((instance, pin, inverted))
+            else:
+                step = graph.follower(instance)
+                if step is not None and step[0] == pin:
+                    pending.append((graph.net(instance, step[1]), inverted ^ step[2]))
+    return stops
+
+
+def walk(graph, start, is_end, enter_block=None, limit=100000):
+    """Flops of one chain from its input port net to its output port"""
+    flops = []
+    blocks = []
+    inverted = False
+    net = start
+    for _ in range(limit):
+        stops = next_stops(graph, net, is_end)
+        if not stops:
+            raise ChainError(f"cut after {len(flops)} flops: net {net} reaches no scan input or scan output")
+        if len(stops) > 1:
+            names = ", ".join(f"{stop[0]}/{stop[1]}" for stop in stops[:4])
+            raise ChainError(f"forks after {len(flops)} flops: net {net} reaches {names}")
+        instance, pin, polarity = stops[0]
+        inverted ^= polarity
+        if instance == "port":
+            return flops, blocks, inverted, pin
+        if graph.kind(instance) == "block":
+            if enter_block is None:
+                raise ChainError(f"enters block {instance} at {pin}")
+            length, block_inverted, exit_pin = enter_block(instance, pin)
+            blocks.append((instance, pin, exit_pin, length))
+            inverted ^= block_inverted
+            net = graph.net(instance, exit_pin)
+            if net is None:
+                raise ChainError(f"{instance}/{exit_pin} is left open")
+            continue
+        flops.append(instance)
+        inverted ^= True
+        net = graph.net(instance, "QN")
+        if net is None:
+            raise ChainError(f"{instance} has no QN net")
+    raise ChainError("does not end")
+
+
+def clock_root(graph, instance, pin="CLK", limit=16):
+    """Clock port that a clock pin comes from, through buffers and clock gates"""
+    net = graph.net(instance, pin)
+    for _ in range(limit):
+        if net is None:
+            return None
+        driver, driver_pin, _ = graph.source(net)
+        if driver == "":
+            return driver_pin
+        if driver is None:
+            return None
+        if graph.kind(driver) != "clock_gate":
+            return f"{driver}/{driver_pin}"
+        net = graph.net(driver, "CLK")
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--column", required=True, help="column database or netlist")
+    parser.add_argument("--tile", required=True, help="tile database or netlist")
+    parser.add_argument("--cells", required=True, help="cell table of the cell models")
+    parser.add_argument("--out", required=True, help="directory for the testbench include")
+    parser.add_argument("--netlists", default="build/checks/netlists", help="directory for netlists of databases")
+    args = parser.parse_args()
+
+    column_file, column_supplies = netlist.from_database(TOOL, args.column, args.netlists)
+    tile_file, _ = netlist.from_database(TOOL, args.tile, args.netlists)
+    if column_supplies is None:
+        say("no supply table beside the column netlist, so every column flop counts as a head flop")
+    cells = netlist.load_cells(args.cells)
+    try:
+        say(f"reading {tile_file}")
+        tile = netlist.parse(tile_file)["xeq_tile"]
+        say(f"reading {column_file}")
+        column = netlist.parse(column_file)["xeq_column"]
+        tile_graph = netlist.Graph(tile, cells)
+        column_graph = netlist.Graph(column, cells, {"xeq_tile": tile})
+    except (KeyError, ValueError, OSError) as error:
+        netlist.die(TOOL, f"cannot read the netlists: {error}")
+    supplies = netlist.read_supplies(column_supplies)
+    failures = []
+
+    def fail(message):
+        failures.append(message)
+        say(f"error: {message}")
+
+    # Trace the tile's own chains
+    tile_chains = {}
+    tile_flops = set()
+    for chain in range(TILE_CHAINS):
+        try:
+            flops, _, inverted, end = walk(tile_graph, f"scan_in[{chain}]", lambda pin: pin.startswith("scan_out["))
+        except ChainError as error:
+            fail(f"tile chain {chain} {error}")
+            continue
+        if end != f"scan_out[{chain}]":
+            fail(f"tile chain {chain} ends at {end}")
+        roots = {clock_root(tile_graph, flop) for flop in flops}
+        if roots != {"clk"}:
+            fail(f"tile chain {chain} is clocked from {sorted(map(str, roots))}")
+        repeated = tile_flops.intersection(flops)
+        if repeated:
+            fail(f"tile chain {chain} shares {len(repeated)} flops with another chain")
+        tile_flops.update(flops)
+        tile_chains[f"scan_in[{chain}]"] = (len(flops), inverted, end)
+        say(f"tile chain {chain:2d}: {len(flops)} flops, {'inverting' if inverted else 'non-inverting'}, clock clk")
+    unchained = [name for name in tile.instances
+                 if tile_graph.kind(name) in ("flop", "latch") and name not in tile_flops]
+    if unchained:
+        fail(f"{len(unchained)} tile flops are on no chain, for example {unchained[0]}")
+
+    # Trace the head chains in the column
+    def in_head(instance):
+        if supplies is None:
+            return True
+        return instance in supplies and supplies[instance]["power"] == "VDD"
+
+    head_lengths = {}
+    head_inverted = {}
+    head_flops = set()
+    for chain in range(HEAD_CHAINS):
+        try:
+            flops, _, inverted, end = walk(column_graph, f"scan_head_in[{chain}]",
+                                           lambda pin: pin.startswith("scan_head_out["))
+        except ChainError as error:
+            fail(f"head chain {chain} {error}")
+            continue
+        if end != f"scan_head_out[{chain}]":
+            fail(f"head chain {chain} ends at {end}")
+        if flops and flops[-1].endswith("first_stage_reg"):
+            fail(f"head chain {chain} ends on the synchronizer stage {flops[-1]}")
+        roots = {clock_root(column_graph, flop) for flop in flops}
+        expected = "reg_clk" if chain == REGISTER_CHAIN else "clk"
+        if roots != {expected}:
+            fail(f"head chain {chain} is clocked from {sorted(map(str, roots))}, expected {expected} alone")
+        outside = [flop for flop in flops if not in_head(flop)]
+        if outside:
+            fail(f"head chain {chain} holds {len(outside)} flops outside the head, for example {outside[0]}")
+        repeated = head_flops.intersection(flops)
+        if repeated:
+            fail(f"head chain {chain} shares {len(repeated)} flops with another chain")
+        head_flops.update(flops)
+        head_lengths[chain] = len(flops)
+        head_inverted[chain] = inverted
+        say(f"head chain {chain}: {len(flops)} flops, {'inverting' if inverted else 'non-inverting'}, "
+            f"clock {expected}, {'VDD' if not outside else 'mixed supplies'}")
+    unchained = [name for name in column.instances
+                 if column_graph.kind(name) in ("flop", "latch") and name not in head_flops]
+    if unchained:
+        fail(f"{len(unchained)} column flops are on no chain, for example {unchained[0]}")
+
+    # Trace each tile chain through the column
+    def enter_tile(instance, pin):
+        if pin not in tile_chains:
+            raise ChainError(f"enters {instance}/{pin}, whose chain is broken")
+        length, inverted, end = tile_chains[pin]
+        return length, inverted, end
+
+    tile_lengths = {}
+    tile_inverted = {}
+    for chain in range(TILES * TILE_CHAINS):
+        try:
+            flops, blocks, inverted, end = walk(column_graph, f"scan_tile_in[{chain}]",
+                                                lambda pin: pin.startswith("scan_tile_out["), enter_tile)
+        except ChainError as error:
+            fail(f"column chain {chain} {error}")
+            continue
+        tile_index, local = divmod(chain, TILE_CHAINS)
+        if end != f"scan_tile_out[{chain}]":
+            fail(f"column chain {chain} ends at {end}")
+        if flops:
+            fail(f"column chain {chain} passes {len(flops)} column flops, for example {flops[0]}")
+        if [block[:3] for block in blocks] != [(f"u_tile_{tile_index}", f"scan_in[{local}]", f"scan_out[{local}]")]:
+            fail(f"column chain {chain} runs through {[block[:3] for block in blocks]}, "
+                 f"expected u_tile_{tile_index} chain {local}")
+        root = clock_root(column_graph, f"u_tile_{tile_index}", "clk")
+        if root != "clk":
+            fail(f"u_tile_{tile_index} is clocked from {root}")
+        tile_lengths[chain] = sum(block[3] for block in blocks) + len(flops)
+        tile_inverted[chain] = inverted
+    say(f"column chains: {len(tile_lengths)} of {TILES * TILE_CHAINS} traced through their own tile")
+
+    # Check the lengths
+    for chain, length in head_lengths.items():
+        if length > MAX_LENGTH:
+            fail(f"head chain {chain} has {length} flops, over {MAX_LENGTH}")
+    for chain, (length, _, _) in sorted(tile_chains.items()):
+        if length > MAX_LENGTH:
+            fail(f"tile chain {chain} has {length} flops, over {MAX_LENGTH}")
+    if head_lengths:
+        say(f"head: {sum(head_lengths.values())} flops in {len(head_lengths)} chains, "
+            f"{min(head_lengths.values())} to {max(head_lengths.values())} a chain")
+    if tile_chains:
+        lengths = [entry[0] for entry in tile_chains.values()]
+        say(f"tile: {sum(lengths)} flops in {len(lengths)} chains, {min(lengths)} to {max(lengths)} a chain")
+
+    # Find the clamp enables, the second input of the first cell on each tile 0 output
+    probes = {"pwr_col_enable": "pwr_col_enable"}
+    clamp_nets = set()
+    for pin, net in column_graph.pin_net.items():
+        instance, name = pin
+        if instance != "u_tile_0" or not (name.startswith("up_out_") or name == "sync_up_out"):
+            continue
+        loads = column_graph.loads.get(net, [])
+        if len(loads) != 1 or loads[0][0] in ("", "="):
+            fail(f"tile 0 output {name} (net {net}) does not meet exactly one clamp")
+            continue
+        clamp = loads[0][0]
+        others = [other for other in column.instances[clamp][1] if other != loads[0][1]
+                  and column_graph.direction(column_graph.cell(clamp), other) == "input"]
+        for other in others:
+            clamp_nets.add(column_graph.net(clamp, other))
+    for net in sorted(clamp_nets):
+        probes[f"clamp enable {net}"] = net
+
+    # Find the force-zero enables, on each gate into tile 0 the input that most of the gates share
+    gates = []
+    for pin, net in column_graph.pin_net.items():
+        instance, name = pin
+        if instance != "u_tile_0" or column_graph.direction("xeq_tile", name.split("[")[0]) != "input":
+            continue
+        if not (name.startswith("down_in_") or name in ("sync_down_in", "rst_n") or name.startswith("column_offset[")):
+            continue
+        driver, _, _ = column_graph.source(net)
+        if not driver:
+            fail(f"tile 0 input {name} has no single driving gate")
+            continue
+        gates.append((name, driver))
+    uses = {}
+    for _, gate in gates:
+        for pin in column_graph.cells[column_graph.cell(gate)]["inputs"]:
+            uses[column_graph.net(gate, pin)] = uses.get(column_graph.net(gate, pin), 0) + 1
+    force_nets = set()
+    for name, gate in gates:
+        inputs = [column_graph.net(gate, pin) for pin in column_graph.cells[column_graph.cell(gate)]["inputs"]]
+        ranked = sorted(inputs, key=lambda net: -uses[net])
+        if len(ranked) < 2 or uses[ranked[0]] == uses[ranked[1]]:
+            fail(f"cannot tell the force-zero enable of {gate}, which drives tile 0 input {name}")
+            continue
+        force_nets.add(ranked[0])
+    for net in sorted(force_nets):
+        probes[f"force-zero enable {net}"] = net
+    say(f"probes: {len(clamp_nets)} clamp enable nets, {len(force_nets)} force-zero enable nets "
+        f"on {len(gates)} tile 0 inputs")
+
+    # Add the enable of the tile clock gate and the scan enable of each tile
+    driver, _, _ = column_graph.source(column_graph.net("u_tile_0", "clk"))
+    if driver and column_graph.kind(driver) == "clock_gate":
+        probes[f"tile clock gate enable {driver}/ENA"] = column_graph.net(driver, "ENA")
+    else:
+        fail("the tile clock does not come from a clock gate")
+    for index in range(TILES):
+        probes[f"u_tile_{index} scan_enable"] = column_graph.net(f"u_tile_{index}", "scan_enable")
+
+    # Write the testbench include
+    os.makedirs(args.out, exist_ok=True)
+    include = os.path.join(args.out, "scan_chains.vh")
+    with open(include, "w") as handle:
+        handle.write("// Chains and held enables of the column netlist\n")
+        for name, values in (("head_length", head_lengths), ("head_inverted", head_inverted),
+                             ("tile_length", tile_lengths), ("tile_inverted", tile_inverted)):
+            handle.write(f"function automatic integer {name}(input integer chain);\n  case (chain)\n")
+            for chain, value in sorted(values.items()):
+                handle.write(f"    {chain}: {name} = {int(value)};\n")
+            handle.write(f"    default: {name} = -1;\n  endcase\nendfunction\n")
+        references = [f"dut.{netlist.render(net, column.escaped)}" for net in probes.values()]
+        handle.write(f"localparam integer PROBES = {len(references)};\n")
+        handle.write(f"wire [PROBES-1:0] probes = {{{', '.join(reversed(references))}}};\n")
+        handle.write("task show_probe(input integer index);\n  case (index)\n")
+        for index, name in enumerate(probes):
+            handle.write(f"    {index}: $write(\"{name}\");\n")
+        handle.write("  endcase\nendtask\n")
+    say(f"wrote {include} with {len(probes)} probes")
+
+    if failures:
+        say(f"FAIL, {len(failures)} errors")
+        sys.exit(1)
+    say(f"PASS, {len(head_lengths)} head and {len(tile_lengths)} tile chains, at most "
+        f"{max(list(head_lengths.values()) + [entry[0] for entry in tile_chains.values()])} flops")
+
+
+if __name__ == "__main__":
+    main()
