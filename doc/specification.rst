@@ -108,16 +108,21 @@ Sizes
 ~~~~~
 
 The flip-flop count of a tile follows from the pipeline. Each of the four
-ports has 39 port bits, a 33-bit send line, a 5-bit select line and a 33-bit
-receive line, 32 select-decode bits, a 33-bit crossbar register and 34 output
-bits. The tile adds two 33 x 32 bus stages, two one-bit sync lines and three
-pointer rings of ``D`` bits.
+ports has 39 port bits, a 33-bit send line, a 6-bit select line (the select
+and its valid bit), a 33-bit receive line, 32 select-decode bits, a 33-bit
+crossbar register and 34 output bits. The tile adds two 33 x 32 bus stages,
+two one-bit sync lines, three pointer rings of ``D`` bits and a shared select
+valid register.
 
 .. code-block:: text
 
-   flip-flops = 4 x (39 + 71 D + 32 + 33 + 34) + 2 x 1056 + 2 D + 3 D + 2 + 5
-              = 2,671 + 289 D            (6,717 at D = 14)
+   flip-flops = 4 x (39 + 72 D + 32 + 33 + 34) + 2 x 1056 + 2 D + 3 D + 2 + 5 + 1
+              = 2,672 + 293 D            (6,774 at D = 14)
    clock gates = 13 D                    (182 at D = 14)
+
+Synthesis merges registers with equal inputs, among them the four
+``proc_sync_done`` registers, and the synthesized tile has 6,773 flip-flops,
+stitched in 18 chains of at most 377.
 
 ``D`` moves the size most. The accepted range is 8 to 14, and ``D`` was set
 to bring the synthesized tile nearest 27,000 cells (see the run records).
@@ -236,8 +241,8 @@ Test
 
 Every flip-flop is replaced by the kit's scan flip-flop before placement and
 stitched by placement into chains of at most 400 flip-flops, each chain in
-one clock domain and one power domain: 18 chains a tile (6,716 flip-flops,
-at most 374 a chain) and 8 in the head (one of them on ``reg_clk``). The offset-line clock gates are the kit's ICG behind
+one clock domain and one power domain: 18 chains a tile (6,773 flip-flops,
+at most 377 a chain) and 8 in the head (one of them on ``reg_clk``). The offset-line clock gates are the kit's ICG behind
 a wrapper, with the test enable on ``scan_enable``. No chain ends on the
 first stage of a synchronizer. While ``scan_mode`` is 1 the head holds the
 rail enable, the tile clock enable, the force-zero release and the clamp
