@@ -87,6 +87,7 @@ class xeq_column_model;
   int drain_offset;
   real drain_until_ns;
   bit exchange_reset;
+  real exchange_reset_start_ns;
   real exchange_reset_end_ns;
   longint last_up_dead;
   longint last_up_unsure;
@@ -117,6 +118,8 @@ class xeq_column_model;
   bit edge_cold;
   real start_since;
   real stop_since;
+  bit drain_held;
+  real drain_restart_ns;
   real drain_floor_ns;
   bit all_off;
   bit any_off;
@@ -158,6 +161,7 @@ class xeq_column_model;
     drain_offset = 0;
     drain_until_ns = -1.0;
     exchange_reset = 1;
+    exchange_reset_start_ns = 0.0;
     exchange_reset_end_ns = 0.0;
     last_up_dead = 0;
     last_up_unsure = 0;
@@ -201,6 +205,8 @@ class xeq_column_model;
     edge_cold = 1;
     start_since = -1.0;
     stop_since = -1.0;
+    drain_held = 0;
+    drain_restart_ns = -1.0;
     drain_floor_ns = -1.0;
     all_off = 0;
     any_off = 1;
@@ -276,19 +282,34 @@ class xeq_column_model;
   function void kill_exchange_reset(real t);
     kill(t, 4 * clk_ns, 20 * clk_ns);
     exchange_reset = 1;
+    exchange_reset_start_ns = t;
+    hold_drain();
+  endfunction
+
+  // A stop whose drain the reset meets before it can have ended is not done until the reset ends.
+  // The reset acts within two clk cycles of the pin, and the drain ends no sooner than one cycle
+  // for the stop to cross and 16 to count; one more cycle is kept as margin.
+  function void hold_drain();
+    if (exchange_reset && stop_since >= 0.0 &&
+        exchange_reset_start_ns - stop_since < (xeq_pkg::DRAIN_CYCLES - 2) * clk_ns)
+      drain_held = 1;
   endfunction
 
   // Restart a column that was on when rst_n ends
   function void end_exchange_reset(real t);
     bit [31:0] stopping;
+    bit all_stopping;
     exchange_reset = 0;
     exchange_reset_end_ns = t;
 
-    // a column that is stopping drains after the reset ends
+    // A column that is stopping drains a full 16 cycles after the reset ends, and the reset ends
+    // at least one clk cycle after the pin rises
     stopping = state_mask(STOP) | tuple_mask(ON, 0, -1);
-    if ((sequencer_set & state_mask(STOP)) != '0 && (sequencer_set & ~stopping) == '0 &&
-        drain_floor_ns < t + xeq_pkg::DRAIN_CYCLES * clk_ns)
-      drain_floor_ns = t + xeq_pkg::DRAIN_CYCLES * clk_ns;
+    all_stopping = (sequencer_set & state_mask(STOP)) != '0 && (sequencer_set & ~stopping) == '0;
+    if (drain_held || all_stopping) drain_restart_ns = t;
+    drain_held = 0;
+    if (all_stopping && drain_floor_ns < t + (xeq_pkg::DRAIN_CYCLES + 1) * clk_ns)
+      drain_floor_ns = t + (xeq_pkg::DRAIN_CYCLES + 1) * clk_ns;
     if ((sequencer_set & (state_mask(START) | state_mask(ON))) != '0) start(t);
   endfunction
 
@@ -594,44 +615,29 @@ class xeq_column_model;
               int next_state;
               int next_request;
               int next_fault;
-              bit [31:0] found;
               if (!stopped_choices[stopped_level]) continue;
               next_state = state;
               next_request = (write_request >= 0) ? write_request : request;
               next_fault = (write_request == 1) ? 0 : fault;
-              found = '0;
               case (state)
                 OFF: if (request_level == 1) next_state = RAMP_UP;
-                RAMP_UP: begin
-                  if (request_level == 0 && good_level == 1) found = tuple_bit(START, next_request, next_fault);
-                  if (request_level == 0) next_state = RAMP_DOWN;
-                  else if (good_level == 1) next_state = START;
-                end
-                START: begin
-                  // A dropped request may stop the start at once or after it completes
-                  if (good_level == 1 && request_level == 0) found = tuple_bit(STOP, next_request, next_fault);
-                  if (good_level == 0) begin
-                    next_state = STOP;
-                    next_request = 0;
-                    next_fault = 1;
-                  end else if (live_level == 1) next_state = ON;
-                end
-                ON: begin
+
+                // A dropped request still waits for the rail, so a begun ramp always finishes
+                RAMP_UP: if (good_level == 1) next_state = (request_level == 1) ? START : RAMP_DOWN;
+                START, ON: begin
                   if (good_level == 0) begin
                     next_state = STOP;
                     next_request = 0;
                     next_fault = 1;
                   end else if (request_level == 0) next_state = STOP;
+                  else if (state == START && live_level == 1) next_state = ON;
                 end
                 STOP: if (stopped_level == 1) next_state = RAMP_DOWN;
                 default: if (good_level == 0) next_state = OFF;
               endcase
-              found |= tuple_bit(next_state, next_request, next_fault);
-              for (int reset_level = 0; reset_level < 2; reset_level++) begin
-                if (!reset_choices[reset_level]) continue;
-                for (int b = 0; b < 24; b++)
-                  if (found[b]) result |= (reset_level == 1) ? tuple_bit(b / 4, (b / 2) % 2, 0) : (32'h1 << b);
-              end
+              for (int reset_level = 0; reset_level < 2; reset_level++)
+                if (reset_choices[reset_level])
+                  result |= tuple_bit(next_state, next_request, (reset_level == 1) ? 0 : next_fault);
             end
           end
         end
@@ -702,6 +708,7 @@ class xeq_column_model;
                          bit req, bit write, bit [7:0] addr, bit [31:0] wdata, bit ack_before);
     int port_reset;
     int write_request;
+    real drain_wait;
     reg_edges++;
     good_samples = {good_samples[6:0], good};
     reset_samples = {reset_samples[6:0], port_reset_n};
@@ -711,14 +718,15 @@ class xeq_column_model;
     edge_good = (reg_edges < 4) ? UNSURE : both(good_samples[3], good_samples[2]);
 
     // A start or a stop needs at least one clk cycle to cross, its counts, and two reg_clk
-    // edges to come back, so the sequencer cannot see it done any earlier. An exchange domain
-    // held in rst_n has its tiles in reset already and may report the stop at once.
+    // edges to come back, so the sequencer cannot see it done any earlier. A drain that a reset
+    // has met counts again from the end of the reset.
+    drain_wait = (xeq_pkg::DRAIN_CYCLES + 1) * clk_ns + 2 * reg_ns;
     edge_live = (start_since >= 0.0 &&
                  t - start_since >= (xeq_pkg::RESET_HOLD_CYCLES + xeq_pkg::CLAMP_DELAY_CYCLES + 1) * clk_ns
                                      + 2 * reg_ns)
                 ? UNSURE : NO;
-    edge_stopped = (stop_since >= 0.0 &&
-                    (exchange_reset || t - stop_since >= (xeq_pkg::DRAIN_CYCLES + 1) * clk_ns + 2 * reg_ns))
+    edge_stopped = (stop_since >= 0.0 && !drain_held && t - stop_since >= drain_wait &&
+                    (drain_restart_ns < 0.0 || t - drain_restart_ns >= drain_wait))
                    ? UNSURE : NO;
     edge_port_reset = port_reset;
     edge_cold = cold;
@@ -754,7 +762,12 @@ class xeq_column_model;
     end else start_since = -1.0;
     if ((sequencer_set & state_mask(STOP)) != '0) begin
       if (stop_since < 0.0) stop_since = t;
-    end else stop_since = -1.0;
+      hold_drain();
+    end else begin
+      stop_since = -1.0;
+      drain_held = 0;
+      drain_restart_ns = -1.0;
+    end
     update_off_certainty(t);
   endfunction
 

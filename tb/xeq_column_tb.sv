@@ -285,7 +285,10 @@ module xeq_column_tb;
     end
   end
 
+  real good_rise_ns = -1.0;
+
   always @(negedge pwr_col_good) good_fall_ns = $realtime;
+  always @(posedge pwr_col_good) good_rise_ns = $realtime;
 
   // Tiles lose power once the enable or the rail drops
   always @(negedge pwr_col_enable or negedge pwr_col_good)
@@ -942,12 +945,18 @@ module xeq_column_tb;
                  (status[2:0] != STATE_OFF && status[2:0] != STATE_RAMP_UP));
     join
 
-    // a glitch that the synchronizer missed leaves the sequencer waiting in RAMP_UP
+    // A glitch that the synchronizer missed leaves the sequencer waiting in RAMP_UP, and a dropped
+    // request does not end that wait: the rail must come up first.
     if (status[2:0] == STATE_RAMP_UP) begin
       if (stopped) fail($sformatf("STOP seen, then RAMP_UP, STATUS %08h", status));
       note($sformatf("rail up for %0.1f ns, not seen by the sequencer", high_ns));
       reg_write_word(ADDR_POWER_CONTROL, 32'h0);
+      read_status(status);
+      if (status[2:0] != STATE_RAMP_UP || pwr_col_enable !== 1'b1)
+        fail($sformatf("RAMP_UP did not wait for power_good after a dropped request, STATUS %08h", status));
+      rail_hold = 0;
       wait_state(STATE_OFF, 1000.0);
+      check_ramp_finished();
     end else begin
       if (!stopped) fail($sformatf("OFF after a rail glitch with no STOP seen, STATUS %08h", status));
       if (!status[7]) fail($sformatf("power_fault not set by a glitch in START, STATUS %08h", status));
@@ -973,13 +982,18 @@ module xeq_column_tb;
     note($sformatf("power_request dropped %0.1f ns after the rail rise, acknowledged %0.1f ns after it, STATUS %08h",
                    lead_ns, ack_rise_ns - rise_ns, status));
     wait_state(STATE_OFF, 2000.0);
+    check_ramp_finished();
+  endtask
 
-    // RAMP_DOWN may take OFF on a power_good sample from before the rise; let the rail fall first
+  // A power-up that was asked off in RAMP_UP drops the enable only after the rail has risen, and
+  // reaches OFF only after it has fallen again
+  task automatic check_ramp_finished();
+    bit [31:0] status;
+    if (good_rise_ns < enable_rise_ns || enable_fall_ns < good_rise_ns)
+      fail("pwr_col_enable fell before pwr_col_good rose");
     read_status(status);
-    if (status[4]) begin
-      note($sformatf("OFF with the rail still up, STATUS %08h; waiting for power_good 0", status));
-      do read_status(status); while (status[4]);
-    end
+    if (status[4] || pwr_col_good !== 1'b0)
+      fail($sformatf("OFF with the rail still up, STATUS %08h", status));
   endtask
 
   task automatic run_power_cycle();
@@ -1002,7 +1016,7 @@ module xeq_column_tb;
     power_down();
     wait_cycles(100);
 
-    // request dropped while the rail ramps
+    // request dropped while the rail ramps; the ramp still finishes
     note("power request dropped in RAMP_UP");
     rise_min_ns = 250.0;
     rise_max_ns = 300.0;
@@ -1010,9 +1024,10 @@ module xeq_column_tb;
     wait_state(STATE_RAMP_UP, 200.0);
     reg_write_word(ADDR_POWER_CONTROL, 32'h0);
     read_status(status);
-    if (status[2:0] != STATE_RAMP_DOWN && status[2:0] != STATE_OFF)
-      fail($sformatf("RAMP_UP did not go to RAMP_DOWN on a dropped request, STATUS %08h", status));
+    if (status[2:0] != STATE_RAMP_UP || pwr_col_enable !== 1'b1)
+      fail($sformatf("RAMP_UP did not wait for power_good after a dropped request, STATUS %08h", status));
     wait_state(STATE_OFF, 1000.0);
+    check_ramp_finished();
     rise_min_ns = 20.0;
     rise_max_ns = 300.0;
     power_up();
