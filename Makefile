@@ -5,10 +5,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-# Keep build products in the machine's cache, which outlives a checkout
+# Build products go under build/. In a working checkout, make it a link to a
+# folder under /var/cache by hand, so that long runs outlive the checkout; a
+# fresh clone (CI, a release run) builds into a plain folder and starts empty.
 BUILD := build
-BUILD_CACHE := /var/cache/xeq/build
-$(shell mkdir -p $(BUILD_CACHE) && { test -e $(BUILD) || ln -s $(BUILD_CACHE) $(BUILD); })
 TILE := $(BUILD)/xeq_tile
 COLUMN := $(BUILD)/xeq_column
 
@@ -30,7 +30,7 @@ COLUMN_SDC := $(wildcard constraints/xeq_column.*.sdc)
 CORNERS := slow typ fast
 TILE_VIEWS := $(TILE)/views/xeq_tile.lef $(foreach corner,$(CORNERS),$(TILE)/views/xeq_tile.$(corner).lib)
 
-.PHONY: all synth floorplan place views ci ci-function ci-flow ci-early early clean FORCE \
+.PHONY: all synth floorplan place views ci ci-function ci-flow ci-early ci-checks early clean FORCE \
 	tile-synth tile-floorplan tile-pins tile-pdn tile-place \
 	column-synth column-floorplan column-pins column-pdn column-place
 
@@ -76,7 +76,7 @@ $(TILE)/keys/global_place.key: $(TILE)/pdn/xeq_tile.odb flow/common.tcl flow/sca
 	$(key)
 $(TILE)/keys/place.key: $(TILE)/place/xeq_tile.global.odb flow/common.tcl flow/tile/place.tcl $(TILE_SDC) flow/image.py FORCE
 	$(key)
-$(TILE)/keys/views.key: $(TILE)/place/xeq_tile.odb flow/common.tcl $(TILE_SDC) flow/tile/views.tcl FORCE
+$(TILE)/keys/views.key: $(TILE)/final/xeq_tile.odb $(TILE)/final/xeq_tile.spef flow/common.tcl $(TILE_SDC) flow/tile/views.tcl FORCE
 	$(key)
 
 $(COLUMN)/keys/synth.key: $(COLUMN_RTL) flow/synth.tcl flow/common.tcl FORCE
@@ -158,7 +158,7 @@ include scripts/checks.mk
 # Continuous integration
 # The function checks of both levels, the tile flow through placement with its
 # floorplan and scan check, and the early sign-off of both levels.
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early ci-checks
 
 ci-function:
 	signoff run signoff/xeq_tile.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_tile
@@ -175,6 +175,10 @@ ci-flow: tile-place
 ci-early: tile-place column-synth
 	signoff run signoff/xeq_tile.toml --early $(TILE)/place/xeq_tile.odb --out $(BUILD)/signoff/ci_tile_early
 	signoff run signoff/xeq_column.toml --early $(COLUMN)/synth/xeq_column.v --out $(BUILD)/signoff/ci_column_early
+
+ci-checks: tile-place column-synth
+	$(MAKE) check-slvt TILE_DB=$(TILE)/place/xeq_tile.odb COLUMN_DB=$(COLUMN)/synth/xeq_column.v
+	$(MAKE) check-reset-x TILE_DB=$(TILE)/place/xeq_tile.odb COLUMN_DB=$(COLUMN)/synth/xeq_column.v
 
 # Early sign-off of both levels, on the placed databases
 early: tile-place column-place

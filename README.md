@@ -25,8 +25,9 @@ FIGURES_TABLE
 The tools are the machine's: `signoff` (the project's sign-off command, which
 judges every level), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator,
 Icarus Verilog and KLayout, with the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`. Make `build/` a link to a folder under `/var/cache` before the
-first run; the Makefile makes the link itself if it is missing.
+`$FLOW_HOME`. In a working checkout, make `build/` a link to a folder under
+`/var/cache` by hand before the first run (`ln -s /var/cache/xeq/build build`);
+a fresh clone builds into a plain `build/` folder and starts empty.
 
 | Command | Result |
 |---|---|
