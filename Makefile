@@ -30,7 +30,7 @@ COLUMN_SDC := $(wildcard constraints/xeq_column.*.sdc)
 CORNERS := slow typ fast
 TILE_VIEWS := $(TILE)/views/xeq_tile.lef $(foreach corner,$(CORNERS),$(TILE)/views/xeq_tile.$(corner).lib)
 
-.PHONY: all synth floorplan place views ci ci-function ci-flow ci-early ci-checks early clean FORCE \
+.PHONY: all synth floorplan place views signoff ci ci-function ci-flow ci-early ci-checks early clean FORCE \
 	tile-synth tile-floorplan tile-pins tile-pdn tile-place \
 	column-synth column-floorplan column-pins column-pdn column-place
 
@@ -179,6 +179,22 @@ ci-early: tile-place column-synth
 ci-checks: tile-place column-synth
 	$(MAKE) check-slvt TILE_DB=$(TILE)/place/xeq_tile.odb COLUMN_DB=$(COLUMN)/synth/xeq_column.v
 	$(MAKE) check-reset-x TILE_DB=$(TILE)/place/xeq_tile.odb COLUMN_DB=$(COLUMN)/synth/xeq_column.v
+
+# Sign-off of every level from a clean checkout
+# Layout to GDS with the hand-off views, the sign-off command on each level
+# (the tile first, since the column reads its report), then the project's
+# own checks on the final databases. Every step runs; the target fails if any did.
+FINAL_DBS := COLUMN_DB=$(COLUMN)/final/xeq_column.odb TILE_DB=$(TILE)/final/xeq_tile.odb
+OWN_CHECKS := check-scan check-powercycle check-reset-x check-slvt check-flat
+
+signoff: handoff
+	status=0; \
+	signoff run signoff/xeq_tile.toml -j 8 || status=1; \
+	signoff run signoff/xeq_column.toml -j 8 || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check $(FINAL_DBS) || status=1; done; \
+	$(MAKE) check-faults || status=1; \
+	CHECK_ODB=$(TILE)/final/xeq_tile.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 # Early sign-off of both levels, on the placed databases
 early: tile-place column-place

@@ -16,7 +16,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+
+# Leave the clock ports undriven when writing the timing views.
+# write_timing_model counts the clock driver into every arc, which would hide hold in the chip.
+if {![info exists writing_views] || !$writing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk reg_clk}]
+}
 set_load 5 [all_outputs]
 
 set clk_reference [at_mean_arrival clk]
