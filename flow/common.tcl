@@ -131,3 +131,43 @@ proc check_supply_pins {} {
     }
     if {$floating} { error "$floating supply pins unconnected" }
 }
+
+# Load a checkpoint with several corners, for repair across them
+# Macro views come as a dict of corner and files.
+proc load_corners {odb corners {macro_libs {}}} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        set libs [lib_files $corner]
+        if {[dict exists $macro_libs $corner]} { lappend libs {*}[dict get $macro_libs $corner] }
+        foreach lib $libs { read_liberty -corner $corner $lib }
+    }
+    read_db $odb
+}
+
+# Report slack at each loaded corner into a file and the log
+proc report_corner_slack {file corners} {
+    set lines [list [format "%-6s %10s %12s %10s %12s" corner "setup ps" "setup TNS" "hold ps" "hold TNS"]]
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        set figures {}
+        foreach side {max min} {
+            lappend figures [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
+                [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+        }
+        lappend lines [format "%-6s %10.1f %12.1f %10.1f %12.1f" $corner {*}$figures]
+    }
+    set channel [open $file w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+}
+
+# Report the clock latency at each loaded corner without derates, so that it
+# reads as the registers' own spread, and then read the constraints again
+proc report_clock_tree {file corners sdc} {
+    unset_timing_derate
+    set script {}
+    foreach corner $corners { append script "report_clock_latency -scenes $corner\n" }
+    write_report $file $script
+    read_sdc_strict $sdc
+}

@@ -94,3 +94,45 @@ proc hold_clamp_nets {} {
     }
     puts "$held tile 0 nets held onto their clamps"
 }
+
+# Stop on any cell between a tile 0 output and its clamp
+proc check_clamp_nets {} {
+    set broken {}
+    foreach iterm [[[ord::get_db_block] findInst u_tile_0] getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isOutputSignal] || !([string match up_out_* $pin] || $pin eq "sync_up_out")} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load eq $iterm} continue
+            if {![string match u_head.u_spine_datapath.u_clamp.g_bit*.u_and [[$load getInst] getName]]} {
+                lappend broken "$pin -> [[$load getInst] getName]"
+            }
+        }
+    }
+    if {[llength $broken]} { error "[llength $broken] tile 0 outputs reach no clamp first: [lrange $broken 0 4]" }
+    puts "every tile 0 output meets its clamp first"
+}
+
+# Head-side pins of the nets into tile 0: down bus, barrier, offset and reset
+proc tile_0_inputs {} {
+    return [get_pins {u_tile_0/down_in_data* u_tile_0/down_in_valid* u_tile_0/sync_down_in
+        u_tile_0/column_offset* u_tile_0/rst_n}]
+}
+
+# Keep the wires between neighbouring tiles straight
+# Each tile carries the hold margin of its own hops, so repair leaves these
+# nets alone and any miss shows in the reports.
+proc hold_tile_hops {} {
+    set held 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getBTermCount] || [$net getITermCount] < 2} continue
+        set tiles_only 1
+        foreach iterm [$net getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock]} { set tiles_only 0; break }
+        }
+        if {$tiles_only} {
+            $net setDoNotTouch 1
+            incr held
+        }
+    }
+    puts "$held nets between tiles held"
+}

@@ -7,11 +7,26 @@ set out_dir $::env(OUT_DIR)
 set corner $::env(CORNER)
 stage_start "views $corner"
 
-load_checkpoint $out_dir/place/xeq_tile.odb $corner
+# Time the final layout on its extracted parasitics, through the built tree
+load_checkpoint $out_dir/final/xeq_tile.odb $corner
+read_spef $out_dir/final/xeq_tile.spef
 set writing_views 1
+set ::clock_tree_built 1
 read_sdc_strict constraints/xeq_tile.func.sdc
-set_wire_parasitics
-estimate_parasitics -placement
+
+# Report the worst clock pin slew of the corner
+set worst 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+set report [open $out_dir/reports/views_${corner}_clock_slew.txt w]
+puts $report [format "worst clock pin slew at %s: %.1f ps (%s)" $corner $worst $worst_pin]
+close $report
 
 file mkdir $out_dir/views
 write_timing_model -library_name xeq_tile_$corner -cell_name xeq_tile $out_dir/views/xeq_tile.$corner.lib

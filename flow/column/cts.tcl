@@ -1,0 +1,93 @@
+# Column head clock tree and timing repair
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/column/head.tcl
+source $::env(FLOW_DIR)/column/clock.tcl
+set out_dir $::env(OUT_DIR)
+set tile_dir $::env(TILE_DIR)
+set report_dir $out_dir/reports
+set corners {slow fast}
+stage_start cts
+
+load_corners $out_dir/trunk/xeq_column.odb $corners \
+    [dict create slow $tile_dir/views/xeq_tile.slow.lib fast $tile_dir/views/xeq_tile.fast.lib]
+set block [ord::get_db_block]
+read_sdc_strict constraints/xeq_column.func.sdc
+set_wire_parasitics
+set_dont_use_cells
+hold_clamp_nets
+hold_tile_hops
+
+# Find the taps: the end of the head's branch and the reg_clk port buffer
+set head_tap ""
+foreach inst [$block getInsts] {
+    if {[string match clock_head_0_1_* [$inst getName]]} { set head_tap [[output_iterm $inst] getNet] }
+}
+if {$head_tap eq ""} { error "the head's clock branch is missing" }
+set taps [list [$head_tap getName] [[clock_root_net reg_clk] getName]]
+puts "clock taps: $taps"
+
+# Build the head's trees below the taps
+# Only the listed nets get a tree, so the trunk and the tile pins stay as built.
+clock_tree_synthesis -clk_nets $taps -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -repair_clock_nets
+claim_head_cells
+detailed_placement
+connect_supplies
+estimate_parasitics -placement
+
+# Count the port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc_strict constraints/xeq_column.func.sdc
+estimate_parasitics -placement
+write_report $report_dir/cts_clock.txt {
+    report_clock_latency -scenes slow
+    report_clock_latency -scenes fast
+    report_clock_skew -setup
+    report_clock_skew -hold
+}
+report_corner_slack $report_dir/cts_unrepaired.txt $corners
+
+# Repair setup at both corners
+repair_timing -setup -setup_margin 10
+
+# Repair hold at both corners, with scan enable free for the shift paths
+# Every input needs about 60 ps at the slow corner: its budget counts from the
+# registers' mean arrival of some 550 ps, and the 5% early and late derates
+# part the two clock paths by more than the head tree's skew. The kit's hold
+# cells give two to three times a BUFx2's delay for 1.4 times its area, so
+# they are freed for this repair only. A repair that needs more than 40% of
+# the cells as buffers is stopped, since the clock, not the data, is then wrong.
+unset_case_analysis [get_ports scan_enable]
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 40} message]} {
+    puts "warning: hold repair stopped: $message"
+}
+set_dont_use $hold_cells
+claim_head_cells
+detailed_placement
+connect_supplies
+check_clamp_nets
+
+# Stop on unconstrained logic, illegal placement and unconnected supplies
+read_sdc_strict constraints/xeq_column.func.sdc
+check_setup_clean
+estimate_parasitics -placement
+check_placement -verbose
+check_supply_pins
+
+# Report timing at both corners, and hold into tile 0 at the fast corner
+report_corner_slack $report_dir/cts_slack.txt $corners
+write_report $report_dir/cts_timing.txt {
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -scenes fast -to [tile_0_inputs] -group_path_count 3 -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_design_area
+}
+
+file mkdir $out_dir/cts
+write_db $out_dir/cts/xeq_column.odb
+stage_end cts

@@ -1,0 +1,101 @@
+# Tile clock tree and timing repair
+
+source $::env(FLOW_DIR)/common.tcl
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+set corners {slow fast}
+stage_start cts
+
+load_corners $out_dir/place/xeq_tile.odb $corners
+read_sdc_strict constraints/xeq_tile.func.sdc
+set_wire_parasitics
+set_dont_use_cells
+
+# Buffer every port, scan enable too
+# buffer_ports skips an input under case analysis, and the resizer leaves
+# such a net alone, so scan enable is freed for both and held again after.
+unset_case_analysis [get_ports scan_enable]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L -max_utilization 70
+
+# Start the bus inputs' hold delay in their port buffers
+# Each bus input needs some 30 to 50 ps of hold delay at the fast corner, so
+# its port buffer is the kit's delay cell HB4xp67, which gives about twice the
+# delay of a BUFx2 for its area.
+set block [ord::get_db_block]
+set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set swapped 0
+foreach port [get_ports {up_in_data* up_in_valid* down_in_data* down_in_valid*}] {
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+        [$iterm getInst] swapMaster $delay_cell
+        incr swapped
+    }
+}
+puts "swapped $swapped bus port buffers for delay cells"
+estimate_parasitics -placement
+repair_design -max_utilization 70
+read_sdc_strict constraints/xeq_tile.func.sdc
+detailed_placement
+
+# Build the tree from the clock pin with LVT buffers
+# The tree keeps the default wire rules. The stock double-spaced rule is not
+# needed over spans this short, and the tile routes clean without it.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+detailed_placement
+
+# Count the port budgets from the built tree
+# The constraints measure the mean clock arrival once the tree is flagged as
+# built. They are read twice, because clock nets get wire parasitics only
+# once the clock is propagated.
+set ::clock_tree_built 1
+read_sdc_strict constraints/xeq_tile.func.sdc
+estimate_parasitics -placement
+read_sdc_strict constraints/xeq_tile.func.sdc
+report_clock_tree $report_dir/cts_clock.txt $corners constraints/xeq_tile.func.sdc
+report_corner_slack $report_dir/cts_unrepaired.txt $corners
+
+# Repair setup at both corners, in the functional mode
+repair_timing -setup -setup_margin 10 -max_utilization 70
+
+# Repair hold at both corners with scan enable free, so that the shift
+# paths are repaired too
+# Hold keeps 6 ps beyond the constraints, because flat timing of the column
+# reads hold inside a tile 4 to 6 ps worse than the tile alone. The resizer
+# would pick BUFx2_ASAP7_75t_R, so each pass bars every buffer but one delay
+# cell: HB4xp67 (about 30 ps at the fast corner) for the bus and
+# register-to-register misses, then HB1xp67 (about 10 ps) for the scan
+# paths, which miss by a few ps where neighbours hang on different leaves.
+unset_case_analysis [get_ports scan_enable]
+set_dont_use [get_lib_cells {BUF* HB*}]
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin -8 -max_utilization 70 -max_buffer_percent 40
+set_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
+unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 6 -max_utilization 70 -max_buffer_percent 40
+reset_dont_use
+set_dont_use_cells
+read_sdc_strict constraints/xeq_tile.func.sdc
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Stop on unconstrained logic, illegal placement and unconnected supplies
+check_setup_clean
+check_placement -verbose
+check_supply_pins
+
+# Report timing at both corners
+report_corner_slack $report_dir/cts_slack.txt $corners
+write_report $report_dir/cts_timing.txt {
+    report_clock_latency -scenes slow
+    report_clock_latency -scenes fast
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_design_area
+}
+
+file mkdir $out_dir/cts
+write_db $out_dir/cts/xeq_tile.odb
+stage_end cts
