@@ -1,5 +1,5 @@
 # Sign-off configuration of the column top
-include = "signoff/xeq_column.limits.toml"
+include = ["signoff/xeq_column.limits.toml", "signoff/xeq_column.bumps.toml"]
 design = "designs/xeq_column.json"
 patience = 4
 
@@ -72,6 +72,6 @@ to = ["u_head.u_column_control.offset_staged[*]_reg"]
 reason = "the offset is held stable by the four-phase handshake and loaded under the synchronized request"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"

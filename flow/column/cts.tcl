@@ -24,8 +24,14 @@ foreach inst [$block getInsts] {
     if {[string match clock_head_0_1_* [$inst getName]]} { set head_tap [[output_iterm $inst] getNet] }
 }
 if {$head_tap eq ""} { error "the head's clock branch is missing" }
-set taps [list [$head_tap getName] [[clock_root_net reg_clk] getName]]
+set reg_net [clock_root_net reg_clk]
+set taps [list [$head_tap getName] [$reg_net getName]]
 puts "clock taps: $taps"
+
+# Give reg_clk's port buffer a cell outside the tree's buffer list
+# The tree builder takes a net that one of its own buffers drives as built
+# already, and left the 46 reg_clk registers on the BUFx4 port buffer.
+[[net_driver $reg_net] getInst] swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 # Build the head's trees below the taps
 # Only the listed nets get a tree, so the trunk and the tile pins stay as built.

@@ -71,6 +71,20 @@ for {set tile 0} {$tile < 8} {incr tile} {
     odb::dbObstruction_create $block $m6 [$box xMax] [$box yMin] [expr {[$box xMax] + $edge}] [$box yMax]
 }
 
+# Give the trunk and the head's branch double width and spacing
+# The head's branch runs on M5 and M6, whose resistance per um is up to 1.5
+# times M7's, and at single width its wires took 22 ps a stage against the
+# trunk's 12 at the slow corner.
+create_ndr -name clock_trunk -spacing *2 -width *2
+set trunk_nets 0
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(trunk|head)_} [$inst getName]] || [$inst getName] eq $column_gate_name} {
+        assign_ndr -ndr clock_trunk -net [[[output_iterm $inst] getNet] getName]
+        incr trunk_nets
+    }
+}
+puts "$trunk_nets trunk and branch nets on double width"
+
 # Give the global router a copy of the tile abstract without its M6
 # obstruction, and put the real one back for detailed routing
 # The global router takes a block's full obstruction on M6 as blocking M7

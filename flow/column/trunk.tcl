@@ -44,7 +44,8 @@ puts "[llength $head_sinks] head sinks on the ungated root"
 set root_cell BUFx12f_ASAP7_75t_L
 set gate_cell ICGx8DC_ASAP7_75t_L
 set repeater_cell BUFx12f_ASAP7_75t_L
-set match_cells {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set match_cells {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+    BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set repeater_spacing 128.0
 
 # Size the root buffer and the clock gate, and put the gate beside the root buffer
@@ -148,9 +149,10 @@ foreach from [lrange $branch 0 end-1] to [lrange $branch 1 end] {
 puts "head branch stages (um): $head_lengths"
 
 # Match the clock gate with the buffer that brings the head branch to its
-# last stage nearest the tile branch at both corners
-# The estimator takes a clock net that feeds buffers for a signal net, so
-# both the signal and the clock wires are estimated as M7, the trunk's layer.
+# first repeater nearest the tile branch at both corners
+# Both first wires run through the head, so they compare alike. The estimator
+# takes a clock net that feeds buffers for a signal net, so both the signal
+# and the clock wires are estimated as M7, the trunk's layer.
 set_wire_rc -signal -layer M7
 set_wire_rc -clock -layer M7
 set_propagated_clock [all_clocks]
@@ -160,8 +162,8 @@ set best ""
 foreach cell $match_cells {
     [$block findInst $match] swapMaster [[ord::get_db] findMaster $cell]
     estimate_parasitics -placement
-    set tile_latency [pin_latency $tile_stage]
-    set head_latency [pin_latency $head_stage]
+    set tile_latency [pin_latency [lindex $path 1]/A]
+    set head_latency [pin_latency [lindex $branch 1]/A]
     set offset 0.0
     foreach corner $corners {
         set offset [expr {max($offset, abs([dict get $head_latency $corner] - [dict get $tile_latency $corner]))}]
