@@ -14,22 +14,25 @@ The pin sat in the middle of the die on M6 between the grid's M6 straps, with
 no free track to reach it from below. After the pin was moved onto a free M6
 track, detailed routing converged to 0 markers in 861 s at 8 threads.
 
+Three whole runs were made. The table gives the last one, recorded in
+``runs/signoff.csv``, on the database rebuilt after the hold margin at global
+route was raised from 6 to 10 ps (the first run read 6.0 ps there and 3.3 ps
+at sign-off).
+
 ==================================== ================== =======================
 Figure                               Value              Limit or plan
 ==================================== ================== =======================
-setup slack, ``func``, SS / TT / FF  +97.7 / +207.5 /   0
-                                     +253.4 ps
-hold slack, ``func``, SS / TT / FF   +17.8 / +9.2 /     0
-                                     +3.3 ps
-clock latency at SS                  202 ps             250 ps (tile budget)
-clock skew                           37.6 ps            60 ps (tile budget)
+setup slack, ``func``, SS / FF       +90.5 / +239.9 ps  0
+hold slack, ``func``, SS / FF        +20.2 / +4.9 ps    0
+clock latency at SS (mean)           202 ps             250 ps (tile budget)
+clock skew                           36 ps              60 ps (tile budget)
 clock pin slew at TT                 22.3 ps            60 ps
 router violations, DRC               0, 0
 LVS                                  clean
-placed cells                         29,121             planned 27,000
-utilization                          65.0%              52% planned
-power on the workload                18.27 mW
-static IR drop, VDD / VSS            0.48% / 0.51%      0.4%
+placed cells, cell area              30,820, 4,811 um2  planned 27,000
+utilization                          66.4%              52% planned
+power on the workload                18.4 mW
+static IR drop, VDD / VSS            0.48% / 0.515%     0.4%
 ==================================== ================== =======================
 
 Every check passed but two. ``ir`` fails on both rails::
@@ -40,10 +43,10 @@ Every check passed but two. ``ir`` fails on both rails::
 Both worst points lie on the north edge row, farthest from the M6 pins that
 the column feeds. ``record`` has no recorded row yet.
 
-The placed cell count grew from 17,552 to 29,121 in the clock tree and hold
-repair. Most of the new cells are hold buffers on the bus inputs, whose
+The placed cell count grew from about 17,600 to 30,820 in the clock tree and
+hold repair, 4,438 of them port buffers. Most of the new cells are hold buffers on the bus inputs, whose
 minimum input delays carry the hop hold budget (58 ps, and 78 ps on the up
-bus), so the utilization is 65% against the plan's 52%. The floorplan check
+bus), so the utilization is 66.4% against the plan's 52%. The floorplan check
 holds utilization to 45% to 58% and fails on this tile. The plan did not
 foresee the hold cost of a column with no boundary buffers. A smaller hop
 budget, shared with the column's trunk skew as measured, is the next step.
