@@ -1,8 +1,10 @@
 Runs
 ====
 
-One row a run that decided something. Slack figures are at the slow corner
-in ps, with ideal clocks before the clock tree. Area is standard-cell area.
+One row a run that decided something. Setup slack is at the slow corner in
+ps, with ideal clocks before the clock tree, and hold is at the slow corner
+unless marked FF. Area is standard-cell area. Each run has its record
+(``rNN_*.rst``) beside this table.
 
 ===== ============= ============ ======== ===== ======== ======== ===== ============== ============
 Run   Level         Stage        WNS      TNS   Hold WNS Overflow DRC   Area (um2)     Commit
@@ -10,4 +12,9 @@ Run   Level         Stage        WNS      TNS   Hold WNS Overflow DRC   Area (um
 R01   xeq_tile      synthesis    n/a      n/a   n/a      n/a      n/a   3,028          4d39568
 R02   xeq_tile      placement    +146.9   0     -36.6    n/a      n/a   3,669          6a0536f
 R03   xeq_column    placement    +248.0   0     -6.1     n/a      n/a   1,078 (head)   6a0536f
+R04   xeq_column    RTL bench    n/a      n/a   n/a      n/a      n/a   n/a            2ef2965
+R05   both          mutants      n/a      n/a   n/a      n/a      n/a   n/a            9169b53
+R06   xeq_tile      sign-off     +90.5    0     +4.9 FF  0        0     4,811          458f8b4
+R07   xeq_column    sign-off     +55.8    0     +5.5 FF  0        0     2,165 (head)   7c18f10
+R08   xeq_tile      power, ir    +69.5    0     +6.0 FF  0        0     4,816          bcfcac9
 ===== ============= ============ ======== ===== ======== ======== ===== ============== ============
