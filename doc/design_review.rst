@@ -45,8 +45,9 @@ test or run is not built yet. Such items are listed in ``signoff/pending``.
      - ``scan_mode`` holds the rail enable, tile clock enable, force-zero
        release and clamp enables at their powered values. No head gate
        touches scan signals or ``clk`` to the tiles.
-     - bench run ``test=scan_mode``; scan shift simulation on the final
-       netlist (open)
+     - bench run ``test=scan_mode``; scan shift simulation
+       (``make check-scan``), run on the placed netlists, the final ones
+       open
    * - R5
      - A write from 3 to 4 during traffic can be sampled as 7 by the
        exchange domain, and a register-port reset moves every arrival.
@@ -69,7 +70,8 @@ test or run is not built yet. Such items are listed in ``signoff/pending``.
      - Every entry is written with zero in reset. Reset lasts 16 cycles and
        the clamps open 40 cycles after the release.
      - bench runs ``test=exchange_reset`` and ``test=power_cycle``;
-       ``gatesim``; four-state power cycle (open)
+       ``gatesim``; four-state power cycle (``make check-powercycle``), run on
+       the placed netlists, the final ones open
    * - R8
      - Casing the column clock gate off in ``coloff`` leaves every tile pin
        unclocked, so ``check_setup`` is not clean.
@@ -83,14 +85,16 @@ test or run is not built yet. Such items are listed in ``signoff/pending``.
      - 0.5% in the tile and 2.5% at the column at 1.25 times peak power,
        locked as 0.4% and 2.0%. Each bump is modelled as points under its
        pad.
-     - sign-off ``ir`` at both levels (open)
+     - sign-off ``ir`` at both levels: the tile passes with centred M6
+       straps, the column is open
    * - R10
      - A head tree matched at SS runs 44 ps early at FF, and the 1,062
        head-to-tile-0 nets miss hold.
      - medium
      - The head hangs on a ninth trunk branch with the tiles' cells and
        wire length. Missing margin is added on the head side.
-     - flat hold at FF (open)
+     - flat hold at FF (``make check-flat``), run on the placed netlists, the
+       final ones open
    * - R11
      - RVT trunk repeaters take about 350 ps, which with the tile tree
        exceeds 595 ps.
@@ -118,7 +122,8 @@ test or run is not built yet. Such items are listed in ``signoff/pending``.
      - The offset crosses by a four-phase handshake with the value held
        stable, and the tile reset is released only 16 quiet cycles after the
        last copy.
-     - bench run ``test=offset_write``; ``crossings`` (qualified)
+     - bench runs ``test=offset_write`` and ``test=offset_race``;
+       ``crossings`` (qualified)
    * - R15
      - ``pwr_col_good`` is treated as synchronous to ``reg_clk`` and feeds
        several sequencer bits directly.
@@ -131,4 +136,6 @@ test or run is not built yet. Such items are listed in ``signoff/pending``.
        register of one tile and the lane ``L + 4`` register of the next.
      - medium
      - The tile's bus input budgets include the tile tree skew.
-     - flat timing of two abutted tiles (open)
+     - flat timing across the tile 3 to tile 4 boundary
+       (``make check-flat``), run on the placed netlists, the final ones
+       open
