@@ -58,3 +58,18 @@ hold +5.5 ps at FF, in all three modes), electrical, sdc, constrained
 
 Not run on this column: the project's flat timing and the scan and power
 cycle simulations on the final netlists, and the hand-off views.
+
+Second whole run
+----------------
+
+The tree builder had skipped ``reg_clk``, because its net was driven by one of
+the builder's own buffer types and so looked built. The port buffer was given
+another cell, and a second whole run on the rebuilt column gave 26 passed:
+clock pin slew 22.5 ps, setup +57.3 ps at SS, hold +6.8 ps at FF, 161.4 mW.
+``ir`` is unchanged (4.86% VDD_COL, 13.70% VSS, 2.70% VDD). Sign-off loads
+each tile as one point at its centre, so its 9.7 mA runs through single M8
+segments next to it; the next grid needs a VDD_COL and VSS M8/M9 crossing
+with its bump over each tile centre. Moving each bump onto a crossing of its
+own rail's straps gave 4.70%, 5.25% and 2.13% in a power and IR run from a
+scratch configuration, not yet in a whole run. ``levels`` and ``record``
+stay open.

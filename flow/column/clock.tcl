@@ -49,17 +49,8 @@ proc channel_above {tile} {
     return [expr {($top + $above) / 2}]
 }
 
-# Nodes of the balanced tree over tiles first to last: {name y first last children}
-# Each node sits in the channel between the middle two tiles of its group.
-proc tree_nodes {first last} {
-    if {$first == $last} { return {} }
-    set split [expr {$first + ($last - $first + 1) / 2}]
-    set nodes [list [list $first $last [channel_above $split]]]
-    return [concat $nodes [tree_nodes $first [expr {$split - 1}]] [tree_nodes $split $last]]
-}
-
 # Snap a location to the nearest site of the row that holds it
-proc legal_spot {x y master} {
+proc legal_spot {x y} {
     set block [ord::get_db_block]
     set best ""
     foreach row [$block getRows] {

@@ -53,37 +53,38 @@ write_def $out_dir/final/xeq_column.def
 write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $out_dir/final/xeq_column.v
 
 # Write the bump feed points for IR-drop analysis
-# Bumps stand on a 50 um grid of each rail: one row over the head (VDD and
-# VSS) and rows every 50 um over the column body (VDD_COL and VSS), each on
-# an M9 strap of its own rail. A bump feeds its strap over the width of its
+# Each rail has a bump over every crossing of its own M8 and M9 straps, which
+# stand 50 um apart: one row over the head (VDD and VSS) and rows over the
+# column body (VDD_COL and VSS). A bump between crossings fed 25 um of thin
+# M9 first and read 13.7% of drop on VSS. A bump that would reach past its
+# strap's end moves along the strap. It feeds the strap over the width of its
 # 16 um pad, so each is five points along the strap under the pad.
 set pad 16.0
-set pitch 50.0
 set points_per_bump 5
-set head_y [expr {([ord::dbu_to_microns [$fence yMin]] + [ord::dbu_to_microns [$fence yMax]]) / 2}]
-proc m9_straps {net} {
+proc rail_straps {net layer} {
     set straps {}
     foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
         foreach wire [$swire getWires] {
-            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-            if {[$wire getDY] < [$wire getDX]} continue
-            lappend straps [list [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]] \
-                [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]]
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} continue
+            lappend straps [lmap value [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] {
+                ord::dbu_to_microns $value
+            }]
         }
     }
     return $straps
 }
-set rows {}
-for {set y [expr {$pitch / 2}]} {$y + $pad / 2 < [ord::dbu_to_microns [$fence yMin]]} {set y [expr {$y + $pitch}]} {
-    lappend rows $y
-}
 set sources {}
 foreach net {VDD VDD_COL VSS} {
     set bumps {}
-    foreach strap [m9_straps $net] {
-        lassign $strap x bottom top
-        foreach y [concat $rows [list $head_y]] {
-            if {$y - $pad / 2 < $bottom || $y + $pad / 2 > $top} continue
+    foreach strap [rail_straps $net M9] {
+        lassign $strap x_min bottom x_max top
+        if {$top - $bottom < $pad} continue
+        set x [expr {($x_min + $x_max) / 2}]
+        foreach cross [rail_straps $net M8] {
+            lassign $cross left low right high
+            set y [expr {($low + $high) / 2}]
+            if {$x < $left || $x > $right || $y < $bottom || $y > $top} continue
+            set y [expr {min(max($y, $bottom + $pad / 2), $top - $pad / 2)}]
             lappend bumps [list $x $y]
         }
     }

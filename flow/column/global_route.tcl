@@ -60,30 +60,19 @@ foreach span $spans {
     set_global_routing_region_adjustment $span -layer M6 -adjustment 1.0
 }
 
-# Keep M6 a little off the tiles' side edges
-# The abstract blocks M6 right to the edge, and via landings on M6 beside it
-# in the side channels reached into the tile.
-set m6 [[ord::get_db_tech] findLayer M6]
+# Keep M5 and M6 a little off the tiles' side edges
+# The abstract blocks both right to the edge, over the M4 pins there, and
+# vias that climbed from such a pin or landed beside it reached into the tile.
+# The pins are then reached on M4 from the side channel.
 set edge [ord::microns_to_dbu 0.3]
-for {set tile 0} {$tile < 8} {incr tile} {
-    set box [[$block findInst u_tile_$tile] getBBox]
-    odb::dbObstruction_create $block $m6 [expr {[$box xMin] - $edge}] [$box yMin] [$box xMin] [$box yMax]
-    odb::dbObstruction_create $block $m6 [$box xMax] [$box yMin] [expr {[$box xMax] + $edge}] [$box yMax]
-}
-
-# Give the trunk and the head's branch double width and spacing
-# The head's branch runs on M5 and M6, whose resistance per um is up to 1.5
-# times M7's, and at single width its wires took 22 ps a stage against the
-# trunk's 12 at the slow corner.
-create_ndr -name clock_trunk -spacing *2 -width *2
-set trunk_nets 0
-foreach inst [$block getInsts] {
-    if {[regexp {^clock_(trunk|head)_} [$inst getName]] || [$inst getName] eq $column_gate_name} {
-        assign_ndr -ndr clock_trunk -net [[[output_iterm $inst] getNet] getName]
-        incr trunk_nets
+foreach name {M5 M6} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    for {set tile 0} {$tile < 8} {incr tile} {
+        set box [[$block findInst u_tile_$tile] getBBox]
+        odb::dbObstruction_create $block $layer [expr {[$box xMin] - $edge}] [$box yMin] [$box xMin] [$box yMax]
+        odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [expr {[$box xMax] + $edge}] [$box yMax]
     }
 }
-puts "$trunk_nets trunk and branch nets on double width"
 
 # Give the global router a copy of the tile abstract without its M6
 # obstruction, and put the real one back for detailed routing

@@ -52,7 +52,7 @@ set repeater_spacing 128.0
 $root_buffer swapMaster [[ord::get_db] findMaster $root_cell]
 $gate swapMaster [[ord::get_db] findMaster $gate_cell]
 lassign [$root_buffer getLocation] x y
-lassign [legal_spot [expr {[um $x] + 1.0}] [expr {[um $y] - 0.27}] $gate] gate_x gate_y
+lassign [legal_spot [expr {[um $x] + 1.0}] [expr {[um $y] - 0.27}]] gate_x gate_y
 $gate setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu $gate_y]
 
 # Build the tile branches from the leaves up: pairs, quarters, then the
@@ -125,7 +125,7 @@ puts "tile branch stages (um): $lengths"
 set head [head_box]
 set box [list [expr {[um [$head xMin]] + 1.0}] [expr {[um [$head yMin]] + 1.0}] \
     [expr {[um [$head xMax]] - 2.0}] [expr {[um [$head yMax]] - 0.6}]]
-lassign [legal_spot [expr {$gate_x + 1.5}] [expr {$gate_y - 0.27}] $gate] match_x match_y
+lassign [legal_spot [expr {$gate_x + 1.5}] [expr {$gate_y - 0.27}]] match_x match_y
 set points [snake [list $match_x $match_y] $lengths $box]
 set branch {}
 set load_pins $head_sinks

@@ -27,7 +27,7 @@ judged for power and IR only (R08). "Open" rows are listed in
 | Clock insertion at SS | <= 595 ps | 202 ps (mean) | 260 to 270 ps to the tile pins, about 470 ps at tile registers by their sum (not yet flat-timed); 417 ps at head registers | R06, R07 |
 | Clock skew | 80 ps tile, 100 ps column | 36 ps | 10.4 ps between tile pins, 15.5 ps at head registers | R06, R07 |
 | Static IR drop at the workload's power | 0.4% tile, 2.0% column | 0.48% VDD, 0.515% VSS (open); 0.328%, 0.363% with centred straps | 4.86% VDD_COL, 13.7% VSS, 2.69% VDD (open) | R06, R07, R08 |
-| Clock pin slew at TT | <= 60 ps | 22.3 ps | 104.5 ps on 46 reg_clk pins (open) | R06, R07 |
+| Clock pin slew at TT | <= 60 ps | 22.3 ps | 22.5 ps (104.5 ps in the first run, R07) | R06, R07 |
 | Power on the workload | | 18.4 mW | 161.3 mW | R06, R07 |
 | SLVT share | <= 32% | 0% | 0% | check-slvt |
 | Scan chains | <= 400 flops, one domain | 18 chains, <= 377 | 8 head chains, <= 307 | check-scan (placed) |
@@ -95,8 +95,8 @@ Closed:
 - The tile's whole sign-off run: every check passes except the static IR
   drop and the recorded figures (R06).
 - The column routed to GDS on the tile's views, with its clock trunk within
-  its budget (R07). Its first whole sign-off run passes every check but
-  `clocks`, `ir`, `levels` and `record`, with setup and hold met in `func`,
+  its budget (R07). Its second whole sign-off run passes every check but
+  `ir`, `levels` and `record` (26 passed), with setup and hold met in `func`,
   `shift` and `coloff` at every corner.
 - The project's own checks on the placed netlists: scan shift through all 152
   chains, the four-state power cycle, the after-reset unknown check, SLVT
@@ -113,8 +113,9 @@ Open (each in `signoff/pending` with its figure):
 - The tile's utilization, 66.4% against the plan's 52%, from the hold buffers
   that carry the hop hold budget inside the tile.
 - The column's static IR drop (4.86% on VDD_COL, 13.7% on VSS, 2.69% on VDD
-  against 2.0%), whose cause is not analysed yet, and the clock pin slew of
-  the head's 46 `reg_clk` flip-flops (104.5 ps against 60 ps).
+  against 2.0%). Sign-off loads each tile as one 18.4 mW point at
+  its centre, so the current runs through single M8 segments beside it; the
+  grid needs a VDD_COL and VSS M8/M9 crossing with its bump over each tile.
 - The column has not been rebuilt on the tile of R08.
 - The tile's fast-corner hold margin is +4.9 ps, short of the 6 ps kept for
   flat timing.
