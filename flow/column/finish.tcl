@@ -53,14 +53,19 @@ write_def $out_dir/final/xeq_column.def
 write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $out_dir/final/xeq_column.v
 
 # Write the bump feed points for IR-drop analysis
-# Each rail has a bump over every crossing of its own M8 and M9 straps, which
-# stand 50 um apart: one row over the head (VDD and VSS) and rows over the
-# column body (VDD_COL and VSS). A bump between crossings fed 25 um of thin
-# M9 first and read 13.7% of drop on VSS. A bump that would reach past its
-# strap's end moves along the strap. It feeds the strap over the width of its
-# 16 um pad, so each is five points along the strap under the pad.
+# The bumps lie on one 50 um grid, shared by the three rails: three columns
+# centred on the tiles' centre line, and rows 50 um apart from the head's
+# centre down. The head's row is all VDD; below it VDD_COL and VSS alternate
+# in a checkerboard, so that each rail's bumps are at least 71 um apart. A
+# bump feeds every M9 strap of its own rail under its 16 um pad, each at five
+# points along the strap within the pad.
 set pad 16.0
-set points_per_bump 5
+set bump_pitch 50.0
+set points_along {-7.0 -3.5 0.0 3.5 7.0}
+set tile_master [[ord::get_db] findMaster xeq_tile]
+set centre_x [expr {[ord::dbu_to_microns [lindex [[$block findInst u_tile_0] getLocation] 0]] + [ord::dbu_to_microns [$tile_master getWidth]] / 2.0}]
+set head [head_box]
+set head_y [expr {([ord::dbu_to_microns [$head yMin]] + [ord::dbu_to_microns [$head yMax]]) / 2.0}]
 proc rail_straps {net layer} {
     set straps {}
     foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
@@ -73,33 +78,37 @@ proc rail_straps {net layer} {
     }
     return $straps
 }
-set sources {}
-foreach net {VDD VDD_COL VSS} {
-    set bumps {}
-    foreach strap [rail_straps $net M9] {
-        lassign $strap x_min bottom x_max top
-        if {$top - $bottom < $pad} continue
-        set x [expr {($x_min + $x_max) / 2}]
-        foreach cross [rail_straps $net M8] {
-            lassign $cross left low right high
-            set y [expr {($low + $high) / 2}]
-            if {$x < $left || $x > $right || $y < $bottom || $y > $top} continue
-            set y [expr {min(max($y, $bottom + $pad / 2), $top - $pad / 2)}]
-            lappend bumps [list $x $y]
+set bump_map [open $report_dir/bumps.txt w]
+puts $bump_map [format "%-8s %9s %9s %7s" rail x y points]
+set sources [dict create VDD {} VDD_COL {} VSS {}]
+for {set row 0} {$head_y - $row * $bump_pitch > 0} {incr row} {
+    set y [expr {$head_y - $row * $bump_pitch}]
+    for {set column -1} {$column <= 1} {incr column} {
+        set x [expr {$centre_x + $column * $bump_pitch}]
+        if {$row == 0} {
+            set net VDD
+        } elseif {($row + $column) % 2 == 0} {
+            set net VSS
+        } else {
+            set net VDD_COL
         }
-    }
-    set points {}
-    foreach bump $bumps {
-        lassign $bump x y
-        for {set point 0} {$point < $points_per_bump} {incr point} {
-            set offset [expr {($point - ($points_per_bump - 1) / 2.0) * ($pad - 2.0) / ($points_per_bump - 1)}]
-            lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+        set points {}
+        foreach strap [rail_straps $net M9] {
+            lassign $strap x_min bottom x_max top
+            set strap_x [expr {($x_min + $x_max) / 2}]
+            if {abs($strap_x - $x) > $pad / 2 || $y < $bottom || $y > $top} continue
+            foreach offset $points_along {
+                set point_y [expr {min(max($y + $offset, $bottom + 0.8), $top - 0.8)}]
+                lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+            }
         }
+        if {![llength $points]} { error "the $net bump at ($x, $y) meets no $net strap" }
+        dict lappend sources $net {*}$points
+        puts $bump_map [format "%-8s %9.2f %9.2f %7d" $net $x $y [llength $points]]
     }
-    if {![llength $bumps]} { error "$net has no bump" }
-    dict set sources $net $points
-    puts "$net: [llength $bumps] bumps"
 }
+close $bump_map
+puts [exec cat $report_dir/bumps.txt]
 set file [open $out_dir/final/xeq_column.sources.toml w]
 puts $file "\[power.sources\]"
 dict for {net points} $sources {

@@ -16,22 +16,44 @@ set_voltage_domain -name CORE -power VDD_COL -ground VSS
 set_voltage_domain -name HEAD -region $head_region_name -power VDD -ground VSS
 
 # Standard-cell grids: rails on M1 and M2, straps on M5 and M6 in the head and
-# the channels, M7 over everything, and the M8 and M9 mesh under the bumps
-# The bumps stand 50 um apart, so each rail gets an M8 and an M9 strap every
-# 50 um, and the head's 30 um hold one bump row.
-foreach {grid domain m8_offset} {column CORE 5.0 head HEAD 1.0} {
+# the channels, M7 over everything, and a dense M8 and M9 mesh under the bumps
+#
+# Sign-off loads each tile at the nodes of its M6 pins on the tile's vertical
+# centre line, 26 mA in all. With one M7 pair every 10.8 um that current ran
+# 2.5 um along the 0.288 um M6 pins and then along single M8 and M9 straps 50 um
+# apart, and the column dropped 4.7% on VDD_COL and 5.3% on VSS (R07). So one
+# M7 pair straddles each tile's centre line, 0.096 um apart, and each rail has
+# an M8 and an M9 strap in every 5.4 um. M8 and M9 carry no signals. A scratch
+# estimate with the bumps on one 50 um grid gave 1.3% and 1.4% (R09).
+set tile_master [[ord::get_db] findMaster xeq_tile]
+set tile_inst [[ord::get_db_block] findInst u_tile_0]
+set core [[ord::get_db_block] getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set centre_x [expr {[ord::dbu_to_microns [lindex [$tile_inst getLocation] 0]] + [ord::dbu_to_microns [$tile_master getWidth]] / 2.0}]
+proc grid_offset {left_edge pitch} {
+    # Offset from the core's edge that puts a strap's left edge at left_edge
+    set offset [expr {fmod($left_edge - $::core_x, $pitch)}]
+    if {$offset < 0} { set offset [expr {$offset + $pitch}] }
+    return [format %.3f $offset]
+}
+set m7 [dict create width 0.544 spacing 0.096 pitch 10.8]
+dict set m7 offset [grid_offset [expr {$centre_x - 0.048 - 0.544}] 10.8]
+# M8 and M9: 1.6 um straps, 1.1 um apart (wide-metal spacing is 1.0 um), a
+# VDD_COL or VDD and a VSS strap in every 5.4 um. Each bump column is centred
+# between a pair of M9 straps, so a 16 um pad covers three straps of each rail.
+set mesh [dict create width 1.6 spacing 1.1 pitch 5.4]
+set m8 [dict replace $mesh offset 0.5]
+set m9 [dict replace $mesh offset [grid_offset [expr {$centre_x - 1.35 - 0.8}] 5.4]]
+puts "tile centre line at x $centre_x; M7 offset [dict get $m7 offset], M9 offset [dict get $m9 offset]"
+foreach {grid domain} {column CORE head HEAD} {
     define_pdn_grid -name $grid -voltage_domains $domain -pins M9
     add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-    dict with strap_m5 {
-        add_pdn_stripe -grid $grid -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+    foreach {layer straps} [list M5 $strap_m5 M6 $strap_m6 M7 $m7 M8 $m8 M9 $m9] {
+        dict with straps {
+            add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+        }
     }
-    dict with strap_m6 {
-        add_pdn_stripe -grid $grid -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
-    }
-    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-    add_pdn_stripe -grid $grid -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset $m8_offset
-    add_pdn_stripe -grid $grid -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 10.0
     add_pdn_connect -grid $grid -layers {M1 M2}
     add_pdn_connect -grid $grid -layers {M2 M5}
     add_pdn_connect -grid $grid -layers {M5 M6}
