@@ -187,7 +187,7 @@ ci-checks: tile-place column-synth
 FINAL_DBS := COLUMN_DB=$(COLUMN)/final/xeq_column.odb TILE_DB=$(TILE)/final/xeq_tile.odb
 OWN_CHECKS := check-scan check-powercycle check-reset-x check-slvt check-flat
 
-signoff: handoff
+signoff: handoff check-bumps
 	status=0; \
 	signoff run signoff/xeq_tile.toml -j 8 || status=1; \
 	signoff run signoff/xeq_column.toml -j 8 || status=1; \

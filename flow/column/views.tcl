@@ -8,8 +8,8 @@ set tile_dir $::env(TILE_DIR)
 set corner $::env(CORNER)
 stage_start "column views $corner"
 
-# Read the final column with the tile's view of this corner
-read_lef $tile_dir/views/xeq_tile.lef
+# Read the final column, which holds the tile's abstract, with the tile's
+# timing view of this corner
 load_checkpoint $out_dir/final/xeq_column.odb $corner [list $tile_dir/views/xeq_tile.$corner.lib]
 
 # Extract the column's own wires
