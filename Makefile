@@ -184,7 +184,10 @@ ci-checks: tile-place column-synth
 # Layout to GDS with the hand-off views, the sign-off command on each level
 # (the tile first, since the column reads its report), then the project's
 # own checks on the final databases. Every step runs; the target fails if any did.
-FINAL_DBS := COLUMN_DB=$(COLUMN)/final/xeq_column.odb TILE_DB=$(TILE)/final/xeq_tile.odb
+# Flat timing reads the tile's extracted parasitics from its final stage and the
+# column's from its hand-off views (one extraction serves every corner).
+FINAL_DBS := COLUMN_DB=$(COLUMN)/final/xeq_column.odb TILE_DB=$(TILE)/final/xeq_tile.odb \
+	TILE_SPEF=$(TILE)/final/xeq_tile.spef COLUMN_SPEF=$(COLUMN)/views/xeq_column.slow.spef
 OWN_CHECKS := check-scan check-powercycle check-reset-x check-slvt check-flat
 
 signoff: handoff check-bumps

@@ -2,7 +2,7 @@
 
 .PHONY: check-models check-scan check-powercycle check-reset-x check-slvt check-flat check-faults \
 	check-models-on fault-models fault-scan-cut fault-scan-held fault-powercycle fault-reset-x \
-	fault-slvt fault-flat-setup fault-flat-hold
+	fault-slvt fault-flat-setup fault-flat-hold fault-bumps
 
 # Databases or netlists to check, the placed ones unless given, for example
 # make check-scan COLUMN_DB=build/xeq_column/final/xeq_column.odb TILE_DB=build/xeq_tile/final/xeq_tile.odb
@@ -123,7 +123,7 @@ GOOD_TILE = $$($(PYTHON) scripts/netlist.py $(TILE_DB) $(NETLISTS))
 GOOD_COLUMN = $$($(PYTHON) scripts/netlist.py $(COLUMN_DB) $(NETLISTS))
 
 check-faults: check-models fault-models fault-scan-cut fault-scan-held fault-powercycle fault-reset-x \
-		fault-slvt fault-flat-setup fault-flat-hold
+		fault-slvt fault-flat-setup fault-flat-hold fault-bumps
 	@echo "check faults: PASS, every check failed on its bad input"
 
 fault-models:
@@ -170,3 +170,6 @@ fault-flat-setup:
 
 fault-flat-hold:
 	$(call expect_failure,$@,check-flat CHECKS=$(FAULTS)/$@ FLAT_SDC=tests/cases/flat_hold_margin.sdc,flat timing \(fast\): hold. tile 3 to tile 4 .* FAIL)
+
+fault-bumps:
+	$(call expect_failure,$@,check-bumps BUMPS_TOML=tests/cases/bumps_stale.toml,check-bumps: FAIL)
