@@ -142,11 +142,15 @@ and selects cross the tile. The south pins repeat the north x positions, so
 stacked tiles join by straight vertical wires.
 
 The north edge carries 2,118 pins (``up_out`` and ``down_in``, 1,056 each,
-two sync bits, ``column_offset`` and ``rst_n``), the south edge 1,987. At
-about 135 um and two tracks between pins on M3 and M5 the north edge has
-about 3,280 sites, so the buses fill 64% of them. The core is sized for 52%
-utilization at about 2.5:1 with the long edges north and south. Ports 0 and 1
-are on the west edge with the position strap and the scan inputs, ports 2 and
+two sync bits, ``column_offset`` and ``rst_n``), the south edge 1,987. The
+plan's core of about 135 x 54 um held those pins in 64% of the north edge's
+sites, but the routed tile's cells came to about 4,810 um2 (the clock tree,
+the hold buffers of the hop budget and repair), 66% of that core. The core is
+therefore 147.53 x 62.64 um in a die of 148.61 x 63.72 um (2.33:1, long edges
+north and south), which holds the routed cells at 52%, and its north edge
+has 3,446 pin sites on M3 and M5 at two tracks, 61.5% filled. The height keeps
+the tile pitch in the column (tile and channel) a multiple of 8.64 um. Ports
+0 and 1 are on the west edge with the position strap and the scan inputs, ports 2 and
 3 on the east edge with the scan outputs. The clock pin is in the middle of
 the tile on M6. Signals route on M1 to M6, and the grid ends on M6 with its
 pins there.

@@ -28,10 +28,10 @@ set site_name asap7sc7p5t
 
 # Tile grid straps, shared with the pin placer so that no pin lands on a strap
 set strap_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
-# Centre the M6 strap pairs in the core, 2.7 um from each edge. From an offset
-# of 0.513 the last pair ended 4.4 um below the north edge, whose rows then
-# dropped 0.48% on VDD and 0.515% on VSS against the tile's 0.4%.
-set strap_m6 {width 0.288 spacing 0.096 pitch 5.400 offset 2.364}
+# Centre the M6 strap pairs in the core, about 1.3 um from each edge. From an
+# offset that left the last pair 4.4 um below the north edge, its rows dropped
+# 0.48% on VDD and 0.515% on VSS against the tile's 0.4% (R06).
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.400 offset 1.428}
 
 proc lib_files {corner {flavors ""}} {
     global lib_dir corner_tags vt_flavors vt_names

@@ -43,21 +43,37 @@ if {$aspect < 2.3 || $aspect > 2.7} {
 }
 
 # Utilization of the core by cells, taps and fill aside
+# The plan is 52% on the routed tile, judged from 45% to 58%. From placement to
+# routing the clock tree, the hold buffers of the hop budget and repair added
+# 31% of cell area (R06: 3,669 to 4,811 um2), so a placed database, one with
+# no signal wires yet, is judged from 35% to 45%.
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set cell_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE"} continue
-    if {[string match TAPCELL* [$master getName]]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     if {![$inst isPlaced]} { incr unplaced }
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set utilization [expr {100.0 * $cell_area / $core_area}]
-if {$utilization < 45.0 || $utilization > 58.0} {
-    miss [format "utilization %.1f%% is outside 45%% to 58%%" $utilization]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    lassign {routed 45.0 58.0} stage low high
 } else {
-    pass [format "utilization %.1f%%" $utilization]
+    lassign {placed 35.0 45.0} stage low high
+}
+set utilization [expr {100.0 * $cell_area / $core_area}]
+if {$utilization < $low || $utilization > $high} {
+    miss [format "utilization %.1f%% of the %s tile is outside %.0f%% to %.0f%%" $utilization $stage $low $high]
+} else {
+    pass [format "utilization %.1f%% of the %s tile, within %.0f%% to %.0f%%" $utilization $stage $low $high]
 }
 if {$unplaced} {
     miss "$unplaced cells are not placed"
@@ -242,6 +258,37 @@ if {$plain} {
 }
 
 # Follow each chain from its scan input port through SI and QN
+# After the tree and hold repair, port buffers and hold delay cells may stand
+# between a port or a QN and the next SI, so the search goes on through
+# buffers, delay cells and inverters (one input, one output) up to 16 deep.
+proc repeater_output {inst} {
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+    }
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} { return "NULL" }
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { return "NULL" }
+    return [[lindex $outputs 0] getNet]
+}
+proc next_scan_flop {net} {
+    set front [list $net]
+    for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+        set ahead {}
+        foreach candidate $front {
+            foreach iterm [$candidate getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+                set out [repeater_output [$iterm getInst]]
+                if {$out ne "NULL"} { lappend ahead $out }
+            }
+        }
+        set front $ahead
+    }
+    return "NULL"
+}
 set chains 0
 set longest 0
 set stitched 0
@@ -253,17 +300,11 @@ foreach bterm [$block getBTerms] {
     set length 0
     set visited {}
     while {$net ne "NULL"} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                set inst [$iterm getInst]
-                if {[dict exists $visited [$inst getName]]} break
-                dict set visited [$inst getName] 1
-                incr length
-                set next [[$inst findITerm QN] getNet]
-            }
-        }
-        set net $next
+        set inst [next_scan_flop $net]
+        if {$inst eq "NULL" || [dict exists $visited [$inst getName]]} break
+        dict set visited [$inst getName] 1
+        incr length
+        set net [[$inst findITerm QN] getNet]
     }
     if {$length > 0} { incr stitched }
     incr on_chains $length

@@ -12,11 +12,16 @@ link_design xeq_tile
 # Swap flops for scan flops before sizing anything
 swap_scan_flops scan_enable
 
-# Size the die for the bus pins: 135 x 54 um of core in 200 rows, with a
-# margin of two rows all round
+# Size the core for 52% utilization of the routed tile
+# The core of 135 x 54 um, sized for the planned 3,800 um2 after scan, came to
+# 66.4% once routed (R06): the tree, the hold buffers of the hop budget and
+# repair brought the cells to about 4,810 um2. A core of 147.5 x 62.6 um holds
+# that at 52%, with a margin of two rows all round. The height keeps the
+# column's tile pitch (tile and 5.40 um channel) a multiple of 8.64 um, and
+# the width is a multiple of 1.728 um, so tile tracks stay on column tracks.
 initialize_floorplan -site $site_name \
-    -die_area {0 0 136.08 55.08} \
-    -core_area {0.54 0.54 135.54 54.54}
+    -die_area {0 0 148.608 63.72} \
+    -core_area {0.54 0.54 148.068 63.18}
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Insert taps and end caps

@@ -175,6 +175,9 @@ foreach {pin site} [spread [concat [port_pins 3] [port_pins 2]] $east_sites] {
 
 # Clock in the centre on M6, on the track nearest the middle that clears the
 # strap pairs, for the column trunk to drop onto
+# The column's grid puts an M7 power pair over the tile's vertical centre line,
+# where sign-off loads the tile, so the pin stands 5.4 um east of that line,
+# midway to the next pair, where the trunk can reach it on M7.
 set clock_sites [lsort -real -index 0 [pin_sites M6 [expr {$height / 2 - 3}] [expr {$height / 2 + 3}]]]
 set clock_y ""
 foreach site [lsort -command {apply {{a b} {
@@ -185,7 +188,8 @@ foreach site [lsort -command {apply {{a b} {
         break
     }
 }
-place_pin -pin_name clk -layer M6 -location [list [expr {$width / 2}] $clock_y] -pin_size {0.960 0.064}
+set clock_x [expr {$width / 2 + 5.4}]
+place_pin -pin_name clk -layer M6 -location [list $clock_x $clock_y] -pin_size {0.960 0.064}
 
 # Check that every pin is placed
 set unplaced {}
@@ -206,7 +210,7 @@ foreach {edge count room} [list \
     puts $report [format "%-14s %5d pins on %5d sites, %5d free, %4.1f%% filled" \
         $edge $count $room [expr {$room - $count}] [expr {100.0 * $count / $room}]]
 }
-puts $report "clk            M6 at ([expr {$width / 2}], $clock_y)"
+puts $report "clk            M6 at ($clock_x, $clock_y)"
 close $report
 puts [exec cat $out_dir/reports/pins.txt]
 
