@@ -80,45 +80,37 @@ CI.
 
 ## Status
 
-The column is **not signed off**. SIGNOFF PASS has not been reached at either
-level.
+Figures of the tile come from commit 0f47746 (R10); those of the column from
+R07, on the earlier tile. The tile is **signed off**: its whole `signoff
+run` gave SIGNOFF PASS, 25 checks, recorded in `runs/signoff.csv` (R10). The
+column is **not signed off**.
 
 Closed:
 
 - RTL freeze at commit c1aa4c9: later RTL changes need a reason from a
-  report, a review or a failing test. The outlines are a tile die of
-  136.08 x 55.08 um (7,495 um2), whose core was sized for 52% utilization
-  of the planned cell area, and a column die of 153.36 x 522.72 um
-  (80,164 um2).
+  report, a review or a failing test. The tile die is 148.61 x 63.72 um
+  (9,469 um2), which holds its routed cells at 52.3% (R10). At that tile the
+  column die is 165.89 x 591.84 um (98,180 um2) by the column floorplan's
+  rule (two 8.64 um side channels, 5.40 um between tiles, a 30.24 um head);
+  it has not been built yet.
+- The tile: routed GDS, SIGNOFF PASS, setup +57.4 ps at SS, hold +4.7 ps at
+  FF, IR within 0.4%, 52.3% utilization (R10).
 - The testbench (twelve runs, written from the interface description), with
-  mutants and coverage above their bars at both levels.
-- The tile's whole sign-off run: every check passes except the static IR
-  drop and the recorded figures (R06).
-- The column routed to GDS on the tile's views, with its clock trunk within
-  its budget (R07). Its second whole sign-off run passes every check but
-  `ir`, `levels` and `record` (26 passed), with setup and hold met in `func`,
-  `shift` and `coloff` at every corner.
-- The project's own checks on the placed netlists: scan shift through all 152
-  chains, the four-state power cycle, the after-reset unknown check, SLVT
-  share, and the floorplan check on the tile; each is seen to fail on its
+  mutants and coverage above their bars at both levels (R05).
+- The column's power grid: a dense M8/M9 mesh and one 50 um bump grid, chosen
+  by a scratch estimate (1.3% VDD_COL, 1.4% VSS against 2.0%, R09); not yet
+  judged by sign-off.
+- The project's own checks on the placed netlists, each seen to fail on its
   own bad input (`make check-faults`, `tests/cases/`).
-- The design review cases R1 to R16 (`doc/design_review.rst`).
 
-Open (each in `signoff/pending` with its figure):
+Open (each in `signoff/pending`):
 
-- The tile's static IR drop on the recorded tile, 0.48% on VDD and 0.515%
-  on VSS against 0.4%, from the gap between the last M6 strap pair and the
-  north edge. The centred straps of the current flow give 0.328% and 0.363%
-  (R08) but have not been through a whole run.
-- The tile's utilization, 66.4% against the plan's 52%, from the hold buffers
-  that carry the hop hold budget inside the tile.
-- The column's static IR drop (4.86% on VDD_COL, 13.7% on VSS, 2.69% on VDD
-  against 2.0%). Sign-off loads each tile as one 18.4 mW point at
-  its centre, so the current runs through single M8 segments beside it; the
-  grid needs a VDD_COL and VSS M8/M9 crossing with its bump over each tile.
-- The column has not been rebuilt on the tile of R08.
-- The tile's fast-corner hold margin is +4.9 ps, short of the 6 ps kept for
-  flat timing.
-- Flat timing across the hierarchy and the scan and power-cycle simulations
-  on the final netlists have not been run; they ran on the placed netlists.
-- The hand-off views of the column (`make column-views`) have not been built.
+- The column on the 52% tile: its trunk stage stops, since the head's ninth
+  branch (138.8 um of wire, matched to a tile branch) no longer fits the
+  head of the taller column. Until it is rebuilt, `levels`, `ir` (R07:
+  4.86% VDD_COL, 13.7% VSS, 2.69% VDD on the old grid) and `record` stay
+  open at the column, and the hand-off views are not built.
+- The tile's fast-corner hold margin, +4.7 ps at sign-off, is short of the
+  6 ps kept for flat timing.
+- Flat timing and the scan and power-cycle simulations on the final
+  netlists have not been run.
