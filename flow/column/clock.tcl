@@ -117,32 +117,42 @@ proc nearest {value candidates} {
     return $best
 }
 
-# Points at the given Manhattan lengths one after another, running east and
-# west in turn inside a box and stepping down or up where a row runs out
+# Points at the given Manhattan lengths one after another inside a box
+# Each wire runs east or west as far as it can, then down or up for the rest;
+# or it runs down or up as far as it can, then east or west. The first choice
+# runs east and west in turn, stepping down where a row runs out; where a
+# later wire then finds no room, the search goes back and tries the others.
 proc snake {start lengths box} {
+    set found [snake_search $start $lengths $box 1]
+    if {$found eq ""} { error "wires of [lmap l $lengths {format %.1f $l}] um do not fit in the box $box" }
+    return [lindex $found 0]
+}
+
+proc snake_search {start lengths box east} {
+    if {[llength $lengths] == 0} { return [list {}] }
     lassign $start x y
     lassign $box x_min y_min x_max y_max
-    set east 1
-    set points {}
-    foreach length $lengths {
-        set room [expr {$east ? $x_max - $x : $x - $x_min}]
-        if {$length <= $room} {
-            set x [expr {$east ? $x + $length : $x - $length}]
-        } else {
-            set x [expr {$east ? $x_max : $x_min}]
-            set rest [expr {$length - $room}]
-            if {$y - $rest >= $y_min} {
-                set y [expr {$y - $rest}]
-            } elseif {$y + $rest <= $y_max} {
-                set y [expr {$y + $rest}]
-            } else {
-                error "a wire of $length um does not fit in the box $box"
+    set length [lindex $lengths 0]
+    foreach h [list $east [expr {!$east}]] {
+        set room_h [expr {$h ? $x_max - $x : $x - $x_min}]
+        foreach v {-1 1} {
+            set room_v [expr {$v < 0 ? $y - $y_min : $y_max - $y}]
+            foreach horizontal_first {1 0} {
+                if {$horizontal_first} {
+                    set dx [expr {min($length, $room_h)}]
+                    set dy [expr {$length - $dx}]
+                } else {
+                    set dy [expr {min($length, $room_v)}]
+                    set dx [expr {$length - $dy}]
+                }
+                if {$dx > $room_h + 1e-6 || $dy > $room_v + 1e-6} continue
+                set point [list [expr {$h ? $x + $dx : $x - $dx}] [expr {$y + $v * $dy}]]
+                set rest [snake_search $point [lrange $lengths 1 end] $box [expr {!$h}]]
+                if {$rest ne ""} { return [list [concat [list $point] [lindex $rest 0]]] }
             }
         }
-        lappend points [list $x $y]
-        set east [expr {!$east}]
     }
-    return $points
+    return ""
 }
 
 # Insert a buffer ahead of some loads of a net and return its name, which
