@@ -1,6 +1,6 @@
 # Tile clock tree, routing and finishing
 
-.PHONY: tile-cts tile-global-route tile-route tile-final
+.PHONY: tile-cts tile-global-route tile-route tile-final tile-eco-trial
 
 tile-cts: $(TILE)/cts/xeq_tile.odb
 tile-global-route: $(TILE)/route/xeq_tile.global.odb
@@ -48,3 +48,9 @@ $(TILE)/final/xeq_tile.gds: $(TILE)/final/xeq_tile.odb
 	@! grep -E "ERROR|WARN" $(TILE)/logs/gds.log
 	$(IMAGE) -rd design=$(TILE)/final/xeq_tile.def -rd lefs="$(KIT_LEFS)" \
 		-rd out=$(TILE)/reports/final.png > $(TILE)/logs/final_image.log
+
+# Hold ECO trial on a copy of the routed tile (R11); not part of the build
+tile-eco-trial: $(TILE)/route/xeq_tile.odb
+	mkdir -p $(BUILD)/trials/xeq_tile/route $(BUILD)/trials/xeq_tile/reports $(BUILD)/trials/xeq_tile/logs
+	cp $< $(BUILD)/trials/xeq_tile/route/
+	OUT_DIR=$(BUILD)/trials/xeq_tile $(OPENROAD) flow/tile/eco.tcl > $(BUILD)/trials/xeq_tile/logs/eco.log
