@@ -17,5 +17,7 @@ R05   both          mutants      n/a      n/a   n/a      n/a      n/a   n/a     
 R06   xeq_tile      sign-off     +90.5    0     +4.9 FF  0        0     4,811          458f8b4
 R07   xeq_column    sign-off     +55.8    0     +5.5 FF  0        0     2,165 (head)   7c18f10
 R08   xeq_tile      power, ir    +69.5    0     +6.0 FF  0        0     4,816          bcfcac9
-R10   xeq_tile      sign-off     +57.4    0     +4.7 FF  0        0     4,833          this commit
+R09   xeq_column    ir estimate  n/a      n/a   n/a      n/a      n/a   n/a            3c14e5a
+R10   xeq_tile      sign-off     +57.4    0     +4.7 FF  0        0     4,833          0f47746
+R11   xeq_column    sign-off     +71.8    0     +6.3 FF  0        0     2,224 (head)   1afd64a
 ===== ============= ============ ======== ===== ======== ======== ===== ============== ============

@@ -41,6 +41,21 @@ clock_tree_synthesis -clk_nets $taps -root_buf BUFx12_ASAP7_75t_L \
 claim_head_cells
 detailed_placement
 connect_supplies
+
+# Repair slew, capacitance and fanout again, with scan enable and scan mode
+# free, since the trunk moved cells after the placement repair
+# The trunk put the column clock gate beside the root buffer, at the head's
+# far corner, and the scan-enable net that reaches its SE pin then read
+# 336 ps of slew at FF in sign-off, against the 320 ps limit, where the flow
+# read no violation (R11). The margin covers the difference between the
+# flow's wire estimate and the extraction.
+unset_case_analysis [get_ports {scan_enable scan_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
+claim_head_cells
+detailed_placement
+connect_supplies
+read_sdc_strict constraints/xeq_column.func.sdc
 estimate_parasitics -placement
 
 # Count the port budgets from the built tree
