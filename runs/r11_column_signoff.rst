@@ -73,3 +73,30 @@ an open item.
 Not run in this record: the column's hand-off views were built
 (``make column-views``, three sessions) but not read by any check beyond
 flat timing.
+
+Mutant survivors
+----------------
+
+``mutants`` passed, with four survivors in this draw:
+
+* 6 and 29: the clock of one offset-line entry inverted, in tiles 1 and 6.
+  This is the weakness listed in R05. No test at the ports can show it
+  outside tile 0 at the largest offset.
+* 7: the column clock gate's ``scan_mode`` term stuck at 0. The netlist scan
+  simulation asserts that the tile clock enable never changes in test mode,
+  but it was not run on this mutant.
+* 108: bit 1 of the sequencer's ``STOP`` wait count inverted at the adder,
+  which ends the minimum wait after two ``reg_clk`` edges instead of four.
+  The sequencer leaves ``STOP`` only when that wait is done and the exchange
+  domain reports the column inactive. At the specified clocks the column is
+  marked active within about 3 ns of the start request, before ``STOP`` can
+  be entered, and it stays active through the 16-cycle drain, which the
+  sequencer sees no earlier than six ``reg_clk`` edges into ``STOP``. The
+  minimum wait decides only when ``clk`` runs slower than about 600 MHz or
+  stops. A new bench run, ``test=early_stop``, stops the column by a write
+  and by a rail fall at many points early in ``START``, with and without
+  ``rst_n`` held. It passes on the design, and it also passes on a copy with
+  this mutation (21 runs over seeds and ``reg_clk`` phases), so the mutant is
+  listed as equivalent at the ports within the specification. At a 2 ns
+  ``clk`` period, outside the specification, the new run fails on the
+  mutant and passes on the design.

@@ -10,6 +10,7 @@ module xeq_column_tb;
   localparam int ADDR_STATUS = 3;
   localparam int STATE_OFF = 0;
   localparam int STATE_RAMP_UP = 1;
+  localparam int STATE_START = 2;
   localparam int STATE_ON = 3;
   localparam int STATE_STOP = 4;
   localparam int STATE_RAMP_DOWN = 5;
@@ -1341,6 +1342,194 @@ module xeq_column_tb;
     wait_cycles(100);
   endtask
 
+  // Early stops in START
+
+  real up_word_ns = -1.0;
+
+  always @(posedge clk) if (spine_up_valid !== '0) up_word_ns = $realtime;
+
+  // Stop the column lead_ns after pwr_col_good rises, by a write of 0 to power_request or by a fall
+  // of the rail, and read STATUS back to back until the sequencer is off again. A reset_end_ns of 0
+  // or more holds rst_n from before the request until that long after the rise.
+  task automatic early_stop(bit by_rail, real lead_ns, real reset_end_ns, output bit stopped);
+    bit [31:0] status;
+    int rank;
+    int last_rank;
+    bit ramp_down_seen;
+    bit stuck;
+    real request_ns;
+    real good_ns;
+    real stop_ns;
+    real act_ns;
+    real release_ns;
+    real floor_ns;
+    string means;
+
+    stopped = 0;
+    ramp_down_seen = 0;
+    stuck = 0;
+    last_rank = 0;
+    stop_ns = -1.0;
+    release_ns = -1.0;
+    rise_min_ns = 20.0 + async_between(0.0, 5.0);
+    rise_max_ns = rise_min_ns;
+    rail_hold = 0;
+    if (reset_end_ns >= 0.0) begin
+      rst_n = 0;
+      model.kill_exchange_reset($realtime);
+    end
+    request_ns = $realtime;
+    reg_write_word(ADDR_POWER_CONTROL, 32'h1);
+    wait (pwr_col_good === 1'b1);
+    good_ns = $realtime;
+
+    fork
+      // stop
+      if (by_rail) begin
+        stop_ns = async_time(good_ns + lead_ns);
+        wait_until(stop_ns);
+        rail_hold = 1;
+      end else begin
+        wait_until(good_ns + lead_ns - 1.2 * REG_PERIOD_NS);
+        reg_write_word(ADDR_POWER_CONTROL, 32'h0);
+        stop_ns = ack_rise_ns;
+      end
+
+      // end of rst_n
+      if (reset_end_ns >= 0.0) begin
+        release_ns = async_time(good_ns + reset_end_ns);
+        wait_until(release_ns);
+        rst_n = 1;
+        model.end_exchange_reset($realtime);
+      end
+
+      // Ranks follow the only path a stop in START may take; reads come two reg_clk cycles apart
+      // and can miss a short state, so a rank may be skipped but never go back.
+      begin
+        if (!by_rail) wait (stop_ns >= 0.0);
+        do begin
+          read_status(status);
+          case (status[2:0])
+            STATE_OFF: rank = (last_rank == 0) ? 0 : 5;
+            STATE_RAMP_UP: rank = 1;
+            STATE_START: rank = 2;
+            STATE_STOP: rank = 3;
+            STATE_RAMP_DOWN: rank = 4;
+            default: fail($sformatf("power_state %0d in a column stopped during its start, STATUS %08h",
+                                    status[2:0], status));
+          endcase
+          if (rank < last_rank)
+            fail($sformatf("power_state went back to %0d after a stop in START, STATUS %08h", status[2:0], status));
+          if (status[3]) fail($sformatf("column_live read 1 in a column stopped during its start, STATUS %08h", status));
+          if (rank == 3) stopped = 1;
+          if (rank == 4) ramp_down_seen = 1;
+          last_rank = rank;
+          stuck = by_rail && rank == 1 && stop_ns >= 0.0 && $realtime > stop_ns + 8 * REG_PERIOD_NS;
+          if ($realtime > request_ns + 2000.0) fail($sformatf("sequencer stuck after an early stop, STATUS %08h", status));
+        end while (rank != 5 && !stuck);
+      end
+    join
+
+    // A rail glitch that the synchronizer missed leaves RAMP_UP waiting for the rail
+    if (stuck) begin
+      if (lead_ns > 1.2 * REG_PERIOD_NS) fail($sformatf("rail up for %0.1f ns was not seen by the sequencer", lead_ns));
+      note($sformatf("rail up for %0.1f ns, not seen by the sequencer", lead_ns));
+      reg_write_word(ADDR_POWER_CONTROL, 32'h0);
+      rail_hold = 0;
+      wait_state(STATE_OFF, 1000.0);
+      check_ramp_finished();
+      wait_reg_cycles(4);
+      return;
+    end
+
+    means = by_rail ? "rail fall" : "power_request write";
+    if (!stopped) begin
+      // only a write that lands before START is seen may skip STOP
+      if (by_rail || stop_ns - good_ns > 3.2 * REG_PERIOD_NS)
+        fail($sformatf("%s %0.1f ns after the rail rise did not pass through STOP", means, stop_ns - good_ns));
+      note($sformatf("power_request dropped %0.1f ns after the rail rise, in RAMP_UP", stop_ns - good_ns));
+      check_ramp_finished();
+      wait_reg_cycles(4);
+      return;
+    end
+
+    // The sequencer sees a rail fall through its two-stage synchronizer, and a reset that is still
+    // asserted at the stop moves the whole drain to after its end.
+    act_ns = by_rail ? stop_ns + 2 * REG_PERIOD_NS : stop_ns;
+    floor_ns = act_ns + xeq_pkg::DRAIN_CYCLES * period_ns;
+    if (release_ns > act_ns) floor_ns = release_ns + xeq_pkg::DRAIN_CYCLES * period_ns;
+    if (enable_fall_ns < good_ns)
+      fail("pwr_col_enable did not fall after an early stop");
+    if (enable_fall_ns < floor_ns)
+      fail($sformatf("pwr_col_enable fell %0.1f ns after the %s, %0.1f ns before the 16-cycle drain could end",
+                     enable_fall_ns - stop_ns, means, floor_ns - enable_fall_ns));
+    if (!by_rail && !ramp_down_seen) fail("STOP went to OFF without RAMP_DOWN");
+
+    // every stop here comes long before the clamps may open, so no word reaches the spine
+    if (up_word_ns >= request_ns)
+      fail($sformatf("spine_up carried a word %0.1f ns after the %s, with the column stopped in START",
+                     up_word_ns - stop_ns, means));
+
+    read_status(status);
+    if (status[7] != by_rail) fail($sformatf("power_fault %0b after a %s in START, STATUS %08h", status[7], means, status));
+    read_expect(ADDR_POWER_CONTROL, 0);
+    if (reset_end_ns >= 0.0)
+      note($sformatf("%s %0.1f ns after the rail rise, rst_n rose %0.1f ns after it: STOP, pwr_col_enable fell %0.1f ns after the stop",
+                     means, stop_ns - good_ns, release_ns - good_ns, enable_fall_ns - stop_ns));
+    else
+      note($sformatf("%s %0.1f ns after the rail rise: STOP, pwr_col_enable fell %0.1f ns after the stop",
+                     means, stop_ns - good_ns, enable_fall_ns - stop_ns));
+    wait_reg_cycles(4);
+  endtask
+
+  task automatic run_early_stop();
+    int stops;
+    cold_start();
+    traffic(100, 100, 0, 0);
+    fall_min_ns = 20.0;
+    fall_max_ns = 60.0;
+    power_up();
+    wait_cycles(100);
+    power_down();
+
+    // accept edges from before START is entered to six reg_clk cycles after the rise
+    note("power_request dropped early in START");
+    stops = 0;
+    for (int step = 0; step < 18; step++) begin
+      bit stopped;
+      early_stop(0, REG_PERIOD_NS * (0.8 + 0.3 * step) + async_between(0.0, 0.6), -1.0, stopped);
+      stops += stopped;
+    end
+    if (stops < 12) fail($sformatf("only %0d of 18 early writes stopped the column from START", stops));
+    note($sformatf("%0d of 18 early writes stopped the column from START", stops));
+
+    note("power_request dropped early in START with rst_n asserted");
+    for (int step = 0; step < 8; step++) begin
+      bit stopped;
+      early_stop(0, REG_PERIOD_NS * (2.0 + 0.5 * step) + async_between(0.0, 0.6), 6.0 + 5.1 * step, stopped);
+    end
+
+    note("rail falls early in START");
+    stops = 0;
+    for (int step = 0; step < 24; step++) begin
+      bit stopped;
+      early_stop(1, 3.0 + 1.13 * step + async_between(0.0, 0.5), -1.0, stopped);
+      stops += stopped;
+    end
+    note($sformatf("%0d of 24 rail falls stopped the column from START", stops));
+
+    note("rail falls early in START with rst_n asserted");
+    for (int step = 0; step < 8; step++) begin
+      bit stopped;
+      early_stop(1, 6.0 + 2.9 * step + async_between(0.0, 0.5), 4.0 + 5.7 * step, stopped);
+    end
+
+    rail_hold = 0;
+    reg_write_word(ADDR_POWER_CONTROL, 32'h1);
+    wait_live(2000.0);
+    wait_cycles(100);
+  endtask
+
   task automatic run_scan_mode();
     bit [31:0] status;
     cold_start();
@@ -1392,6 +1581,7 @@ module xeq_column_tb;
       "register_reset": run_register_reset();
       "register_port": run_register_port();
       "rail_fault": run_rail_fault();
+      "early_stop": run_early_stop();
       "scan_mode": run_scan_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
