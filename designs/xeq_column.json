@@ -56,7 +56,6 @@
       "+test=register_reset +seed=8",
       "+test=register_port +seed=9",
       "+test=rail_fault +seed=10",
-      "+test=early_stop +seed=13",
       "+test=scan_mode +seed=11"
     ]
   },

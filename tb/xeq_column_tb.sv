@@ -1340,6 +1340,16 @@ module xeq_column_tb;
     reg_write_word(ADDR_POWER_CONTROL, 32'h1);
     wait_live(2000.0);
     wait_cycles(100);
+
+    // early stops by a write and by the rail
+    power_down();
+    fall_min_ns = 20.0;
+    fall_max_ns = 60.0;
+    early_stop_sweep();
+    rail_hold = 0;
+    reg_write_word(ADDR_POWER_CONTROL, 32'h1);
+    wait_live(2000.0);
+    wait_cycles(100);
   endtask
 
   // Early stops in START
@@ -1482,15 +1492,8 @@ module xeq_column_tb;
     wait_reg_cycles(4);
   endtask
 
-  task automatic run_early_stop();
+  task automatic early_stop_sweep();
     int stops;
-    cold_start();
-    traffic(100, 100, 0, 0);
-    fall_min_ns = 20.0;
-    fall_max_ns = 60.0;
-    power_up();
-    wait_cycles(100);
-    power_down();
 
     // accept edges from before START is entered to six reg_clk cycles after the rise
     note("power_request dropped early in START");
@@ -1523,11 +1526,6 @@ module xeq_column_tb;
       bit stopped;
       early_stop(1, 6.0 + 2.9 * step + async_between(0.0, 0.5), 4.0 + 5.7 * step, stopped);
     end
-
-    rail_hold = 0;
-    reg_write_word(ADDR_POWER_CONTROL, 32'h1);
-    wait_live(2000.0);
-    wait_cycles(100);
   endtask
 
   task automatic run_scan_mode();
@@ -1581,7 +1579,6 @@ module xeq_column_tb;
       "register_reset": run_register_reset();
       "register_port": run_register_port();
       "rail_fault": run_rail_fault();
-      "early_stop": run_early_stop();
       "scan_mode": run_scan_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
