@@ -20,4 +20,5 @@ R08   xeq_tile      power, ir    +69.5    0     +6.0 FF  0        0     4,816   
 R09   xeq_column    ir estimate  n/a      n/a   n/a      n/a      n/a   n/a            3c14e5a
 R10   xeq_tile      sign-off     +57.4    0     +4.7 FF  0        0     4,833          0f47746
 R11   xeq_column    sign-off     +71.8    0     +6.3 FF  0        0     2,224 (head)   1afd64a
+R12   xeq_column    sign-off     +73.4    0     +6.7 FF  0        0     2,225 (head)   5843ca4
 ===== ============= ============ ======== ===== ======== ======== ===== ============== ============

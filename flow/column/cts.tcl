@@ -42,16 +42,20 @@ claim_head_cells
 detailed_placement
 connect_supplies
 
-# Repair slew, capacitance and fanout again, with scan enable and scan mode
-# free, since the trunk moved cells after the placement repair
-# The trunk put the column clock gate beside the root buffer, at the head's
-# far corner, and the scan-enable net that reaches its SE pin then read
-# 336 ps of slew at FF in sign-off, against the 320 ps limit, where the flow
-# read no violation (R11). The margin covers the difference between the
-# flow's wire estimate and the extraction.
+# Repair slew, capacitance and fanout again, with scan enable and scan mode free
+# A head scan-enable net of 53 loads over some 50 um read 0.34 to 0.36 ns of
+# slew at its far SE pins in sign-off, against 0.32 ns, with 51 to 60 ps at
+# its driver (R11, R12). Its extracted resistors sum to 20 kohm for 17 fF of
+# wire, and the flow's estimate read no violation even with a 20% margin.
+# Capping the wire length splits such nets.
+# The clock gate is freed meanwhile, since the resizer stops on a dont-touch
+# load pin (RSZ-3006) and the gate's SE and ENA pins sit on such nets.
 unset_case_analysis [get_ports {scan_enable scan_mode}]
+set gate_cell [get_cells $column_gate_name]
+unset_dont_touch $gate_cell
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 40
+set_dont_touch $gate_cell
 claim_head_cells
 detailed_placement
 connect_supplies
