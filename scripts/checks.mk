@@ -172,4 +172,4 @@ fault-flat-hold:
 	$(call expect_failure,$@,check-flat CHECKS=$(FAULTS)/$@ FLAT_SDC=tests/cases/flat_hold_margin.sdc,flat timing \(fast\): hold. tile 3 to tile 4 .* FAIL)
 
 fault-bumps:
-	$(call expect_failure,$@,check-bumps BUMPS_TOML=tests/cases/bumps_stale.toml,check-bumps: FAIL)
+	$(call expect_failure,$@,check-bumps BUMPS_TOML=tests/cases/bumps_stale.toml,check-bumps: FAIL. .* differs)

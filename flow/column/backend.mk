@@ -83,12 +83,16 @@ endef
 export bumps_header
 
 .PHONY: bumps check-bumps
+COLUMN_SOURCES := $(COLUMN)/final/xeq_column.sources.toml
 bumps: $(COLUMN)/final/xeq_column.sources.toml
 	{ echo "$$bumps_header"; cat $<; } > $(BUMPS_TOML)
 
-check-bumps: $(COLUMN)/final/xeq_column.sources.toml
-	@{ echo "$$bumps_header"; cat $<; } | cmp -s - $(BUMPS_TOML) || { \
-		echo "check-bumps: FAIL, $(BUMPS_TOML) differs from $<; run 'make bumps'"; exit 1; }
+# The check reads the final column as it is and never builds it, so that its
+# bad-input case cannot start a column build.
+check-bumps:
+	@test -f $(COLUMN_SOURCES) || { echo "check-bumps: FAIL, $(COLUMN_SOURCES) is missing; build the column first"; exit 1; }
+	@{ echo "$$bumps_header"; cat $(COLUMN_SOURCES); } | cmp -s - $(BUMPS_TOML) || { \
+		echo "check-bumps: FAIL, $(BUMPS_TOML) differs from $(COLUMN_SOURCES); run 'make bumps'"; exit 1; }
 	@echo "check-bumps: PASS, $(BUMPS_TOML) matches the final database"
 
 .PHONY: column-views handoff
