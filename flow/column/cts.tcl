@@ -43,19 +43,43 @@ detailed_placement
 connect_supplies
 
 # Repair slew, capacitance and fanout again, with scan enable and scan mode free
-# A head scan-enable net of 53 loads over some 50 um read 0.34 to 0.36 ns of
-# slew at its far SE pins in sign-off, against 0.32 ns, with 51 to 60 ps at
-# its driver (R11, R12). Its extracted resistors sum to 20 kohm for 17 fF of
-# wire, and the flow's estimate read no violation even with a 20% margin.
-# Capping the wire length splits such nets.
-# The clock gate is freed meanwhile, since the resizer stops on a dont-touch
-# load pin (RSZ-3006) and the gate's SE and ENA pins sit on such nets.
 unset_case_analysis [get_ports {scan_enable scan_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
+
+# Split the long scan-enable nets of the head
+# One such net of 53 loads over some 50 um read 0.34 to 0.36 ns of slew at its
+# far SE pins in sign-off, against 0.32 ns, with 51 to 60 ps at its driver
+# (R11, R12). Its extracted resistors sum to 20 kohm for 17 fF of wire, and
+# the flow's estimate saw no violation even with a 20% margin. A wire-length
+# cap on every net cost 44 ps of setup, and the buffers that it put in the
+# side channels on nets to the tiles left shorts against the tiles'
+# blockages at their west edge in detailed routing. So only the head's own
+# nets of SE pins are opened to it, and the column clock gate is freed
+# meanwhile, since the resizer stops on a dont-touch load pin (RSZ-3006).
+set scan_enable_nets [dict create]
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set scan_enable_nets [[$iterm getNet] getName] 1 }
+}
+foreach name [dict keys $scan_enable_nets] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { dict unset scan_enable_nets $name; break }
+    }
+}
+set held {}
+foreach net [$block getNets] {
+    if {[dict exists $scan_enable_nets [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
 set gate_cell [get_cells $column_gate_name]
 unset_dont_touch $gate_cell
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 40
+repair_design -max_wire_length 40
 set_dont_touch $gate_cell
+foreach net $held { $net setDoNotTouch 0 }
+puts "split scan-enable nets: [dict size $scan_enable_nets] nets opened, [llength $held] held"
 claim_head_cells
 detailed_placement
 connect_supplies
