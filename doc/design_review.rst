@@ -46,8 +46,7 @@ test or run is not built yet. Such items are listed in ``signoff/pending``.
        release and clamp enables at their powered values. No head gate
        touches scan signals or ``clk`` to the tiles.
      - bench run ``test=scan_mode``; scan shift simulation
-       (``make check-scan``), run on the placed netlists, the final ones
-       open
+       (``make check-scan``) on the final netlists, run R13
    * - R5
      - A write from 3 to 4 during traffic can be sampled as 7 by the
        exchange domain, and a register-port reset moves every arrival.
@@ -70,8 +69,8 @@ test or run is not built yet. Such items are listed in ``signoff/pending``.
      - Every entry is written with zero in reset. Reset lasts 16 cycles and
        the clamps open 40 cycles after the release.
      - bench runs ``test=exchange_reset`` and ``test=power_cycle``;
-       ``gatesim``; four-state power cycle (``make check-powercycle``), run on
-       the placed netlists, the final ones open
+       ``gatesim``; four-state power cycle (``make check-powercycle``) on
+       the final netlists, run R13
    * - R8
      - Casing the column clock gate off in ``coloff`` leaves every tile pin
        unclocked, so ``check_setup`` is not clean.
@@ -85,16 +84,16 @@ test or run is not built yet. Such items are listed in ``signoff/pending``.
      - 0.5% in the tile and 2.5% at the column at 1.25 times peak power,
        locked as 0.4% and 2.0%. Each bump is modelled as points under its
        pad.
-     - sign-off ``ir`` at both levels: the tile passes with centred M6
-       straps, the column is open
+     - sign-off ``ir`` at both levels, passed: the tile with centred M6
+       straps (run R10), the column with a dense M8/M9 mesh (run R13)
    * - R10
      - A head tree matched at SS runs 44 ps early at FF, and the 1,062
        head-to-tile-0 nets miss hold.
      - medium
      - The head hangs on a ninth trunk branch with the tiles' cells and
        wire length. Missing margin is added on the head side.
-     - flat hold at FF (``make check-flat``), run on the placed netlists, the
-       final ones open
+     - flat hold at FF (``make check-flat``) on the final netlists: +33.2 ps
+       on the head to tile 0 endpoints, run R13
    * - R11
      - RVT trunk repeaters take about 350 ps, which with the tile tree
        exceeds 595 ps.
@@ -137,5 +136,5 @@ test or run is not built yet. Such items are listed in ``signoff/pending``.
      - medium
      - The tile's bus input budgets include the tile tree skew.
      - flat timing across the tile 3 to tile 4 boundary
-       (``make check-flat``), run on the placed netlists, the final ones
-       open
+       (``make check-flat``) on the final netlists: +90.5 ps of hold at FF,
+       run R13

@@ -10,23 +10,28 @@ configuration network.
 Views
 -----
 
-=============== ================================================ ==========================
-View            File (after ``make``)                            Notes
-=============== ================================================ ==========================
-GDS             ``build/xeq_column/final/xeq_column.gds``        tiles merged in
-LEF             ``build/xeq_column/views/xeq_column.lef``        pins on M3 to M7
-Liberty         ``build/xeq_column/views/xeq_column.CORNER.lib`` slow, typ, fast
-netlist         ``build/xeq_column/final/xeq_column.v``          tiles as instances
-tile netlist    ``build/xeq_tile/final/xeq_tile.v``              one module, eight copies
-SPEF            ``build/xeq_column/final/xeq_column.CORNER.spef`` per corner
-SDC             ``constraints/xeq_column.MODE.sdc``              ``func``, ``shift``,
-                                                                 ``coloff``
-UPF             ``upf/xeq_column.upf``                           ``VDD``, ``VDD_COL``,
-                                                                 ``VSS``
-=============== ================================================ ==========================
+============ ================================================= =================================
+View         File (after ``make``)                             Notes
+============ ================================================= =================================
+GDS          ``build/xeq_column/final/xeq_column.gds``         tiles merged in
+LEF          ``build/xeq_column/views/xeq_column.lef``         pins on M3 to M7
+Liberty      ``build/xeq_column/views/xeq_column.CORNER.lib``  slow, typ, fast
+netlist      ``build/xeq_column/views/xeq_column.v``           tiles as instances
+tile netlist ``build/xeq_tile/final/xeq_tile.v``               one module, eight copies
+SPEF         ``build/xeq_column/views/xeq_column.CORNER.spef`` one extraction, a copy per corner
+tile SPEF    ``build/xeq_tile/final/xeq_tile.spef``            one extraction for every copy
+SDC          ``constraints/xeq_column.MODE.sdc``               ``func``, ``shift``, ``coloff``
+UPF          ``upf/xeq_column.upf``                            ``VDD``, ``VDD_COL``, ``VSS``
+============ ================================================= =================================
 
 The Liberty views are written one corner per session from an SDC without a
 driving cell on ``clk``, so their clock-to-output arcs hold no clock driver.
+
+Note that the ``clk`` clock-tree arcs of the column's Liberty read a minimum
+above the maximum (397 ps and 292 ps at the slow corner in R13), which is not
+explained yet. Take the column's insertion delay from flat timing instead,
+which reads 413 to 496 ps at the slow corner from ``clk`` to every register
+(R13).
 
 Supplies
 --------
@@ -55,15 +60,15 @@ Port timing
 The budgets are counted from the mean clock arrival at the column's port
 registers.
 
-================= ===================== =====================
-Ports             Input delay (max)     Output delay (max)
-================= ===================== =====================
-``spine_*``       450 ps                450 ps
-``proc_*``        350 ps                350 ps
-``reg_*``         2.0 ns on ``reg_clk`` 2.0 ns on ``reg_clk``
-``pwr_col_enable``                      2.0 ns on ``reg_clk``
-``pwr_col_good``  asynchronous
-================= ===================== =====================
+================== ===================== =====================
+Ports              Input delay (max)     Output delay (max)
+================== ===================== =====================
+``spine_*``        450 ps                450 ps
+``proc_*``         350 ps                350 ps
+``reg_*``          2.0 ns on ``reg_clk`` 2.0 ns on ``reg_clk``
+``pwr_col_enable``                       2.0 ns on ``reg_clk``
+``pwr_col_good``   asynchronous
+================== ===================== =====================
 
 Bringing a column up
 --------------------

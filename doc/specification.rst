@@ -35,13 +35,13 @@ Liberty and GDS. The column is the top.
 Clocks and modes
 ~~~~~~~~~~~~~~~~
 
-=========== ========= ======================== ============ ==============================
-Clock       Port      ``func`` and ``coloff``  ``shift``    Domain
-=========== ========= ======================== ============ ==============================
-``clk``     ``clk``   1.000 ns                 10.0 ns      buses, tiles, spine registers,
-                                                            barrier, clamps, column control
-``reg_clk`` ``reg_clk`` 5.000 ns               10.0 ns      register port, power sequencer
-=========== ========= ======================== ============ ==============================
+=========== =========== ======================== ============ ==============================
+Clock       Port        ``func`` and ``coloff``  ``shift``    Domain
+=========== =========== ======================== ============ ==============================
+``clk``     ``clk``     1.000 ns                 10.0 ns      buses, tiles, spine registers,
+                                                              barrier, clamps, column control
+``reg_clk`` ``reg_clk`` 5.000 ns                 10.0 ns      register port, power sequencer
+=========== =========== ======================== ============ ==============================
 
 The clocks are asynchronous. Uncertainty is 30 ps for setup and 8 ps for hold
 in every mode. ``func`` is normal operation with ``scan_enable`` = 0 and
@@ -89,9 +89,9 @@ written, so no word stored before a reset can leave after it.
 
 The arrival cycles follow from the stage counts:
 
-================================ ===================================== ==========
-Path                             Register stages                       Cycles
-================================ ===================================== ==========
+================================ ====================================== ===============
+Path                             Register stages                        Cycles
+================================ ====================================== ===============
 ``proc_tx`` to ``spine_up``      port, ``S``, ``t + 1`` bus hops, head  ``10 + off``
 ``spine_down`` to ``proc_rx``    head, ``t + 1`` hops, crossbar, ``R``, ``11 + off``
                                  output
@@ -99,7 +99,7 @@ select lead                      port, ``D - R``, decode, then as the   ``D + 4`
                                  word
 ``proc_sync_req`` to spine       port, ``S``, ``t + 1`` hops, head      ``10 + off``
 ``spine_sync_done`` to processor head, ``t + 1`` hops, ``R``, output    ``10 + off``
-================================ ===================================== ==========
+================================ ====================================== ===============
 
 The down path at offset 0 has 11 register stages to tile 7, one under the
 limit of 12 cycles.
@@ -201,13 +201,13 @@ column needs no hold buffers on the 2,112 wires of a boundary.
 Power
 -----
 
-========= =============================== ============================================
-Rail      Feeds                           Grid
-========= =============================== ============================================
-``VDD``   the head                        M1 rails, head straps, M8 and M9 mesh
+=========== ============================= ============================================
+Rail        Feeds                         Grid
+=========== ============================= ============================================
+``VDD``     the head                      M1 rails, head straps, M8 and M9 mesh
 ``VDD_COL`` tiles and column body cells   tile grid on M1 to M6, column M8 and M9 mesh
-``VSS``   everything                      both, joined in metal
-========= =============================== ============================================
+``VSS``     everything                    both, joined in metal
+=========== ============================= ============================================
 
 Bumps lie on a 50 um grid over the column and each rail has its own bumps.
 The static IR-drop limit of 3% at 1.25 times the peak workload's power is

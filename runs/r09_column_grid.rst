@@ -45,7 +45,7 @@ Grids, with the tile centre line at x = 76.68 um:
 Grid  Bumps                          VDD_COL  VSS
 ===== ============================== ======== ========
 R07   R07's, on crossings            4.72%    5.21%
-A0    50 um grid, head VDD VSS VDD  1.01%    1.20%
+A0    50 um grid, head VDD VSS VDD   1.01%    1.20%
 A2    50 um grid, head row all VDD   1.22%    1.36%
 A1    50 um grid, head row all VDD   1.29%    1.44%
 ===== ============================== ======== ========

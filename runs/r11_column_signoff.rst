@@ -1,5 +1,5 @@
 R11 Column on the 52% tile, first whole sign-off
-===============================================
+================================================
 
 The column was built to GDS on the R10 tile (commit 1afd64a, which lets the
 head's clock branch fold back inside the head box) and judged whole with

@@ -1,5 +1,5 @@
 R12 Column with a second slew repair, whole sign-off
-===================================================
+====================================================
 
 The column of R11 was built again from its tree stage with a second
 ``repair_design`` after the head's tree (scan free, 20% slew margin), and

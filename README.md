@@ -8,43 +8,45 @@ fixed arrival cycle for every source and destination. The tiles sit on a
 switched rail (`VDD_COL`), and the head (`VDD`) sequences its power, clamps
 its outputs and holds the configuration behind a register port.
 
-![Placed column](runs/column_small.png)
+<img src="runs/r13_column_final.png" alt="Routed column" height="600">
+
+The routed column of R13: the head at the top, eight tiles below, bumps on
+the 50 um grid over the whole die.
 
 ## Targets and results
 
-Figures come from the flow of commits 458f8b4 (tile, R06) and 7c18f10
-(column, R07) on the RTL of commit c1aa4c9, and each names the run record
-under `runs/` that made it. The tile grid change of commit bcfcac9 was
-judged for power and IR only (R08). "Open" rows are listed in
-`signoff/pending`.
+Figures of the tile come from commit 0f47746 (R10, built again unchanged in
+R11); those of the column from commit 9d10a9a (R13). Each names the run
+record under `runs/` that made it. No row is open, and `signoff/pending` is
+empty.
 
 | Target | Limit | Tile | Column | Run |
 |---|---|---|---|---|
-| Exchange clock at SS (0.63 V, 100 C) | 1.0 GHz, slack >= 0 | setup +90.5 ps, hold +20.2 ps | setup +55.8 ps, hold +20.3 ps | R06, R07 |
-| Hold at FF | >= 0 | +4.9 ps | +5.5 ps | R06, R07 |
-| Throughput, each direction | >= 1020 Gb/s | | 1024 Gb/s up, 1024 Gb/s down (bench) | R04 |
+| Exchange clock at SS (0.63 V, 100 C) | 1.0 GHz, slack >= 0 | setup +57.4 ps, hold +28.2 ps | setup +68.2 ps, hold +27.0 ps; flat +0.2 ps (a spine input) | R10, R13 |
+| Hold at FF | >= 0 | +4.7 ps | +7.1 ps; flat +7.1 ps, head to tile 0 +33.2 ps, tile 3 to 4 +90.5 ps | R10, R13 |
+| Throughput, each direction | >= 1020 Gb/s | | 1024 Gb/s up, 1024 Gb/s down (bench) | R13 |
 | Down path, spine to farthest port, offset 0 | <= 12 cycles | | 11 cycles | R04 |
-| Clock insertion at SS | <= 595 ps | 202 ps (mean) | 260 to 270 ps to the tile pins, about 470 ps at tile registers by their sum (not yet flat-timed); 417 ps at head registers | R06, R07 |
-| Clock skew | 80 ps tile, 100 ps column | 36 ps | 10.4 ps between tile pins, 15.5 ps at head registers | R06, R07 |
-| Static IR drop at the workload's power | 0.4% tile, 2.0% column | 0.48% VDD, 0.515% VSS (open); 0.328%, 0.363% with centred straps | 4.86% VDD_COL, 13.7% VSS, 2.69% VDD (open) | R06, R07, R08 |
-| Clock pin slew at TT | <= 60 ps | 22.3 ps | 22.5 ps (104.5 ps in the first run, R07) | R06, R07 |
-| Power on the workload | | 18.4 mW | 161.3 mW | R06, R07 |
-| SLVT share | <= 32% | 0% | 0% | check-slvt |
-| Scan chains | <= 400 flops, one domain | 18 chains, <= 377 | 8 head chains, <= 307 | check-scan (placed) |
-| Tile utilization | about 52% | 66.4% (open: hold buffers) | | R06 |
-| Cells | tile 27,000, head 10,000 | 16,855 synthesized, 30,820 placed | head 7,764 synthesized | R01, R03 |
-| Routing layers | tile M1 to M6, column up to M7 | M2 to M6 | M1 to M7 | R06, R07 |
-| DRC, LVS | clean | 0, clean | 0, clean | R06, R07 |
-| Mutants | 26 of 30, 14 of 20 control | passed | 27 of 30, 19 of 20 | R05 |
-| Coverage | 90% lines and branches | 100%, 100% | 98.5%, 98.2% | R05, R06 |
+| Clock insertion at SS | <= 595 ps | 207 ps (mean) | flat 413 to 422 ps at head registers, up to 495.8 ps at tile registers | R10, R13 |
+| Clock skew | 80 ps tile, 100 ps column | 31.0 ps | flat 82.9 ps across the column, 31.0 ps inside each tile | R10, R13 |
+| Static IR drop at the workload's power | 0.4% tile, 2.0% column | 0.33% | 0.94% VDD_COL, 1.64% VSS and 0.57% VDD | R10, R13 |
+| Clock pin slew at TT | <= 60 ps | 22.1 ps | 22.8 ps | R10, R13 |
+| Power on the workload | | 18.67 mW | 163.3 mW | R10, R13 |
+| SLVT share | <= 32% | 0.2% | 0.1% (head) | check-slvt, R13 |
+| Scan chains | <= 400 flops, one domain | 18 chains, <= 377 | 8 head chains; 152 in all, <= 377 | check-scan, R13 |
+| Tile utilization | about 52% | 52.6% | | R10 |
+| Cells | tile 27,000, head 10,000 | 16,855 synthesized, 31,111 routed | head 7,763 synthesized; 17,667 routed outside the tiles | R10, R13 |
+| Routing layers | tile M1 to M6, column up to M7 | M2 to M6 | M2 to M7, power on M8 and M9 | R10, R13 |
+| DRC, LVS | clean | 0, clean | 0, clean (tiles traced to their pins) | R10, R13 |
+| Mutants | signoff's bars | 96.7%, 90% control | 90%, 95% control | R10, R13 |
+| Coverage | 90% lines and branches | 100%, 100% | 98.5%, 98.2% | R10, R13 |
 
 ## Documents
 
-- `doc/specification.rst`: the plan, with pipeline, floorplan, clocking and power
-- `doc/interface.rst`: everything seen at the ports and registers
-- `doc/integration.rst`: views, supplies, clocks and bring-up for chip integration
-- `doc/design_review.rst`: the faults found in the plan and what covers each
-- `runs/index.rst`: the runs and their records
+- `doc/specification.rst`: the plan, with pipeline, floorplan, clocking and
+  power - `doc/interface.rst`: everything seen at the ports and registers -
+  `doc/integration.rst`: views, supplies, clocks and bring-up for chip
+  integration - `doc/design_review.rst`: the faults found in the plan and
+  what covers each - `runs/index.rst`: the runs and their records
 
 ## Building
 
@@ -80,37 +82,53 @@ CI.
 
 ## Status
 
-Figures of the tile come from commit 0f47746 (R10); those of the column from
-R07, on the earlier tile. The tile is **signed off**: its whole `signoff
-run` gave SIGNOFF PASS, 25 checks, recorded in `runs/signoff.csv` (R10). The
-column is **not signed off**.
+Figures of the tile come from commit 0f47746 (R10, built again unchanged
+from commit 1afd64a in R11); those of the column from commit 9d10a9a (R13).
+Both levels are **signed off**: the tile's whole `signoff run` gave SIGNOFF
+PASS with 27 checks on the R11 build, and the column's gave SIGNOFF PASS
+with 29 checks (R13). `runs/signoff.csv` holds the recorded figures of the
+tile's R10 run and the column's R13 run. The project's own checks pass on
+the final databases, and `signoff/pending` is empty.
 
 Closed:
 
 - RTL freeze at commit c1aa4c9: later RTL changes need a reason from a
   report, a review or a failing test. The tile die is 148.61 x 63.72 um
-  (9,469 um2), which holds its routed cells at 52.3% (R10). At that tile the
-  column die is 165.89 x 591.84 um (98,180 um2) by the column floorplan's
-  rule (two 8.64 um side channels, 5.40 um between tiles, a 30.24 um head);
-  it has not been built yet.
-- The tile: routed GDS, SIGNOFF PASS, setup +57.4 ps at SS, hold +4.7 ps at
-  FF, IR within 0.4%, 52.3% utilization (R10).
-- The testbench (twelve runs, written from the interface description), with
-  mutants and coverage above their bars at both levels (R05).
-- The column's power grid: a dense M8/M9 mesh and one 50 um bump grid, chosen
-  by a scratch estimate (1.3% VDD_COL, 1.4% VSS against 2.0%, R09); not yet
-  judged by sign-off.
-- The project's own checks on the placed netlists, each seen to fail on its
-  own bad input (`make check-faults`, `tests/cases/`).
+  (9,469 um2), which holds its routed cells at 52.6% with tap cells (52.3%
+  without, by the floorplan check). The column die is 165.89 x 591.84 um
+  (98,179 um2): two 8.64 um side channels, 5.40 um between tiles and a 30.24
+  um head. - The tile: routed GDS, SIGNOFF PASS with 27 checks, setup +57.4
+  ps at SS, hold +4.7 ps at FF, IR 0.33%, 18.67 mW (R10, R11). - The column:
+  routed GDS with the tile merged in, SIGNOFF PASS with 29 checks, setup
+  +68.2 ps at SS, hold +7.1 ps at FF, 163.3 mW (R13). - The column's power
+  grid: a dense M8/M9 mesh and one 50 um bump grid, 15 source points under
+  each pad. Sign-off reads 0.94% VDD_COL, 1.64% VSS and 0.57% VDD against
+  2.0%. - Flat timing across the hierarchy on the final netlists and
+  extracted parasitics, the scan shift of all 152 chains, the four-state
+  power-cycle and after-reset simulations, and the SLVT share, all passing
+  on the final databases (R13). Each of these checks was seen to fail on its
+  own bad input (`make check-faults`, `tests/cases/`). - The testbench
+  (twelve runs, written from the interface description), with coverage and
+  mutants above their bars at both levels (R13). - The column's hand-off
+  views: LEF, Liberty at three corners (one session each), SPEF and netlist
+  (`make column-views`).
 
-Open (each in `signoff/pending`):
+Open, or known weaknesses:
 
-- The column on the 52% tile: its trunk stage stops, since the head's ninth
-  branch (138.8 um of wire, matched to a tile branch) no longer fits the
-  head of the taller column. Until it is rebuilt, `levels`, `ir` (R07:
-  4.86% VDD_COL, 13.7% VSS, 2.69% VDD on the old grid) and `record` stay
-  open at the column, and the hand-off views are not built.
-- The tile's fast-corner hold margin, +4.7 ps at sign-off, is short of the
-  6 ps kept for flat timing.
-- Flat timing and the scan and power-cycle simulations on the final
-  netlists have not been run.
+- The tile's fast-corner hold at sign-off is +4.7 ps, below the 6 ps once
+  kept for flat timing. Flat timing of the final column reads +7.1 ps of
+  hold at FF over every endpoint, so no open item remains. A hold ECO on the
+  routed tile gained nothing and stays out of the build (R11).
+- Flat setup at SS is only +0.2 ps, on a spine input into the head. Flat,
+  its port budget counts from the mean clock arrival of every register,
+  tile registers included. The column's own run counts from the head's
+  registers and reads +68.2 ps.
+- The `clk` clock-tree arcs of the column's Liberty read a minimum above the
+  maximum (397 ps against 292 ps at SS in R13), which is not explained yet.
+- Mutant survivors are answered in the R11 record: two inverted entry clocks
+  in tiles 1 and 6 that no port test can show, the column clock gate's
+  `scan_mode` term stuck at 0 (the netlist scan simulation was not run on
+  it), and a shortened `STOP` wait that is equivalent at the ports within
+  the specified clocks.
+- `make signoff` as a whole, from a clean checkout, has not been run in one
+  piece; its steps were run one by one on this machine (R11 to R13).
