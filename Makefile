@@ -188,7 +188,7 @@ ci-checks: tile-place column-synth
 # column's from its hand-off views (one extraction serves every corner).
 FINAL_DBS := COLUMN_DB=$(COLUMN)/final/xeq_column.odb TILE_DB=$(TILE)/final/xeq_tile.odb \
 	TILE_SPEF=$(TILE)/final/xeq_tile.spef COLUMN_SPEF=$(COLUMN)/views/xeq_column.slow.spef
-OWN_CHECKS := check-scan check-powercycle check-reset-x check-slvt check-flat
+OWN_CHECKS := check-scan check-powercycle check-reset-x check-slvt check-flat check-channels
 
 signoff: handoff check-bumps
 	status=0; \

@@ -57,6 +57,13 @@ The project's own checks passed on the final databases::
     power cycle: PASS, mode cycle, no unknown at the head outputs, arrivals as specified
     power cycle: PASS, mode reset, no unknown at the head outputs, processor outputs known after the tile reset
     vt share: PASS, every judged group at most 32% SLVT
+    check_channels: PASS, every channel at least its width
+
+The channel check (``make check-channels``, new in this run) measures the
+side channels (8.64 um), the channels between tiles (5.40 um) and the head
+(30.24 um) on the final column. ``make check-faults`` passed, each check
+failing on its bad input; the channel check's case moves ``u_tile_3`` up by
+1.08 um and was run on its own after the others.
 
 Flat setup at SS is now +0.2 ps, on ``spine_down_valid[20]`` into
 ``down_data_q[640]``. Its budget counts from the mean clock arrival of every

@@ -123,7 +123,7 @@ GOOD_TILE = $$($(PYTHON) scripts/netlist.py $(TILE_DB) $(NETLISTS))
 GOOD_COLUMN = $$($(PYTHON) scripts/netlist.py $(COLUMN_DB) $(NETLISTS))
 
 check-faults: check-models fault-models fault-scan-cut fault-scan-held fault-powercycle fault-reset-x \
-		fault-slvt fault-flat-setup fault-flat-hold fault-bumps
+		fault-slvt fault-flat-setup fault-flat-hold fault-bumps fault-channels
 	@echo "check faults: PASS, every check failed on its bad input"
 
 fault-models:
@@ -173,3 +173,13 @@ fault-flat-hold:
 
 fault-bumps:
 	$(call expect_failure,$@,check-bumps BUMPS_TOML=tests/cases/bumps_stale.toml,check-bumps: FAIL. .* differs)
+
+# Column channels, on the given column database
+check-channels:
+	CHECK_ODB=$(COLUMN_DB) $(OPENROAD) scripts/check_channels.tcl
+
+fault-channels:
+	@mkdir -p $(FAULTS)/$@
+	CHECK_ODB=$(COLUMN_DB) CASE_ODB=$(FAULTS)/$@/xeq_column.odb $(OPENROAD) tests/cases/column_narrow_channel.tcl \
+		> $(FAULTS)/$@.case.log
+	$(call expect_failure,$@,check-channels COLUMN_DB=$(FAULTS)/$@/xeq_column.odb,channel between u_tile_2 and u_tile_3 .* at least)

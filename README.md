@@ -96,22 +96,24 @@ Closed:
   report, a review or a failing test. The tile die is 148.61 x 63.72 um
   (9,469 um2), which holds its routed cells at 52.6% with tap cells (52.3%
   without, by the floorplan check). The column die is 165.89 x 591.84 um
-  (98,179 um2): two 8.64 um side channels, 5.40 um between tiles and a 30.24
-  um head. - The tile: routed GDS, SIGNOFF PASS with 27 checks, setup +57.4
-  ps at SS, hold +4.7 ps at FF, IR 0.33%, 18.67 mW (R10, R11). - The column:
-  routed GDS with the tile merged in, SIGNOFF PASS with 29 checks, setup
-  +68.2 ps at SS, hold +7.1 ps at FF, 163.3 mW (R13). - The column's power
-  grid: a dense M8/M9 mesh and one 50 um bump grid, 15 source points under
-  each pad. Sign-off reads 0.94% VDD_COL, 1.64% VSS and 0.57% VDD against
-  2.0%. - Flat timing across the hierarchy on the final netlists and
-  extracted parasitics, the scan shift of all 152 chains, the four-state
-  power-cycle and after-reset simulations, and the SLVT share, all passing
-  on the final databases (R13). Each of these checks was seen to fail on its
-  own bad input (`make check-faults`, `tests/cases/`). - The testbench
-  (twelve runs, written from the interface description), with coverage and
-  mutants above their bars at both levels (R13). - The column's hand-off
-  views: LEF, Liberty at three corners (one session each), SPEF and netlist
-  (`make column-views`).
+  (98,179 um2), with two 8.64 um side channels, 5.40 um between tiles and a
+  30.24 um head.
+- The tile: routed GDS, SIGNOFF PASS with 27 checks, setup +57.4 ps at SS,
+  hold +4.7 ps at FF, IR 0.33%, 18.67 mW (R10, R11).
+- The column: routed GDS with the tile merged in, SIGNOFF PASS with 29
+  checks, setup +68.2 ps at SS, hold +7.1 ps at FF, 163.3 mW (R13).
+- The column's power grid: a dense M8/M9 mesh and one 50 um bump grid, 15
+  source points under each pad. Sign-off reads 0.94% VDD_COL, 1.64% VSS and
+  0.57% VDD against 2.0%.
+- Flat timing across the hierarchy on the final netlists and extracted
+  parasitics, the scan shift of all 152 chains, the four-state power-cycle
+  and after-reset simulations, the SLVT share and the column's channel
+  widths, all passing on the final databases (R13). Each of these checks was
+  seen to fail on its own bad input (`make check-faults`, `tests/cases/`).
+- The testbench (twelve runs, written from the interface description), with
+  coverage and mutants above their bars at both levels (R13).
+- The column's hand-off views: LEF, Liberty at three corners (one session
+  each), SPEF and netlist (`make column-views`).
 
 Open, or known weaknesses:
 
