@@ -79,3 +79,8 @@ min = 1020.0
 [[goal]]
 figure = "bench_down_gbps"
 min = 1020.0
+
+# Outline at RTL freeze: eight tiles of the 52% outline, channels of at most 10 um, the head above
+[[goal]]
+figure = "die_area_um2"
+max = 98500.0

@@ -22,3 +22,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the routed tile at 52% utilization (die 148.61 x 63.72 um)
+[[goal]]
+figure = "die_area_um2"
+max = 9500.0
