@@ -161,8 +161,8 @@ include scripts/checks.mk
 ci: ci-function ci-flow ci-early ci-checks
 
 ci-function:
-	signoff run signoff/xeq_tile.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_tile
-	signoff run signoff/xeq_column.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_column
+	signoff run signoff/xeq_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_tile
+	signoff run signoff/xeq_column.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_column
 
 ci-flow: tile-place
 	CHECK_ODB=$(TILE)/place/xeq_tile.odb $(OPENROAD) scripts/check_floorplan.tcl
