@@ -184,3 +184,34 @@ proc write_latency_report {file pins corners {notes {}}} {
     close $channel
     puts [join [concat $lines $notes] \n]
 }
+
+# Mid-point of a hardened block's clock-tree arcs on its clk pin, in ps
+proc liberty_clock_insertion {file} {
+    set channel [open $file r]
+    set lines [split [read $channel] \n]
+    close $channel
+    set found {}
+    foreach side {min max} {
+        set start [lsearch -glob $lines "*timing_type : ${side}_clock_tree_path;*"]
+        set line [lindex [lsearch -inline -glob [lrange $lines $start [expr {$start + 3}]] {*values(*}] 0]
+        if {$start < 0 || ![regexp {values\("([0-9.eE+-]+)"\)} $line -> value]} {
+            error "$file has no ${side}_clock_tree_path rise arc"
+        }
+        lappend found $value
+    }
+    return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
+}
+
+# Mean clock arrival of some pins at each corner, each pin midway between early and late
+proc mean_latency {pins} {
+    set sums {}
+    foreach pin $pins {
+        set late [pin_latency $pin max]
+        set early [pin_latency $pin min]
+        dict for {corner time} $late {
+            set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+            dict set sums $corner [expr {$sum + ($time + [dict get $early $corner]) / 2.0}]
+        }
+    }
+    return [dict map {corner sum} $sums { expr {$sum / [llength $pins]} }]
+}

@@ -42,6 +42,104 @@ claim_head_cells
 detailed_placement
 connect_supplies
 
+# Delay the head's tree to the tiles' register latency
+# The ninth branch matches the trunk down to the leaf buffers, but each tile
+# adds its own tree, which is longer than the head's. Below the leaves, the
+# target at each corner is the last trunk stage to the tile pins plus the
+# mid-point of the clock-tree arcs of the tile's view. Every wire is
+# estimated as M7, which came within 3 ps of extraction below the leaves
+# (R13), while the trunk above them read 20 ps long. Buffers go in one at a
+# time ahead of the head tree's roots while the worst gap over the corners
+# shrinks, and each takes the size that leaves the least.
+set_propagated_clock [all_clocks]
+set_wire_rc -signal -layer M7
+set_wire_rc -clock -layer M7
+estimate_parasitics -placement
+set head_registers {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+    set name [get_full_name $pin]
+    if {![string match u_tile_* $name]} { lappend head_registers $name }
+}
+set tile_leaves {}
+set head_leaf ""
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_trunk_(0_1|2_3|4_5|6_7)_[0-9]+$} [$inst getName]]} { lappend tile_leaves [$inst getName]/A }
+    if {[string match clock_head_0_1_* [$inst getName]]} { set head_leaf [$inst getName]/A }
+}
+if {[llength $tile_leaves] != 4 || $head_leaf eq ""} { error "trunk leaves not found: $tile_leaves, head $head_leaf" }
+set tile_insertion [dict create \
+    slow [liberty_clock_insertion $tile_dir/views/xeq_tile.slow.lib] \
+    fast [liberty_clock_insertion $tile_dir/views/xeq_tile.fast.lib]]
+set tile_pin_latency [mean_latency [lmap tile {0 1 2 3 4 5 6 7} {format u_tile_%d/clk $tile}]]
+set tile_leaf_latency [mean_latency $tile_leaves]
+set head_leaf_latency [mean_latency [list $head_leaf]]
+set target [dict map {corner latency} $head_leaf_latency {
+    expr {$latency + [dict get $tile_pin_latency $corner] - [dict get $tile_leaf_latency $corner] \
+        + [dict get $tile_insertion $corner]}
+}]
+
+proc head_gap {registers target} {
+    set head [mean_latency $registers]
+    set worst 0.0
+    set gaps {}
+    dict for {corner time} $target {
+        set gap [expr {$time - [dict get $head $corner]}]
+        lappend gaps [format "%s %.1f" $corner $gap]
+        set worst [expr {max($worst, abs($gap))}]
+    }
+    return [list $worst [join $gaps ", "]]
+}
+
+set delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+lassign [head_gap $head_registers $target] worst gaps
+puts [format "head tree: %d registers, target %s, gap %s" [llength $head_registers] \
+    [join [dict values [dict map {corner time} $target {format "%s %.1f" $corner $time}]] ", "] $gaps]
+set delay_buffers {}
+set chain_net $head_tap
+while {[llength $delay_buffers] < 8} {
+    set loads {}
+    foreach iterm [$chain_net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [iterm_name $iterm] }
+    }
+    set name [add_buffer [lindex $delay_cells 0] [$chain_net getName] $loads \
+        [iterm_centre [net_driver $chain_net]] clock_head_delay_[llength $delay_buffers]_]
+    set inst [$block findInst $name]
+    set best ""
+    foreach cell $delay_cells {
+        replace_cell $name $cell
+        estimate_parasitics -placement
+        lassign [head_gap $head_registers $target] cell_worst cell_gaps
+        if {$best eq "" || $cell_worst < [lindex $best 1]} { set best [list $cell $cell_worst $cell_gaps] }
+    }
+    if {[lindex $best 1] >= $worst} {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        break
+    }
+    replace_cell $name [lindex $best 0]
+    estimate_parasitics -placement
+    lappend delay_buffers $name
+    set chain_net [[output_iterm $inst] getNet]
+    lassign [lrange $best 1 2] worst gaps
+    puts "head tree: $name as [lindex $best 0], gap $gaps"
+}
+puts "head tree delayed by [llength $delay_buffers] buffers, worst gap [format %.1f $worst] ps ($gaps)"
+set_wire_parasitics
+claim_head_cells
+detailed_placement
+connect_supplies
+foreach name $delay_buffers {
+    set_dont_touch [get_cells $name]
+}
+
 # Repair slew, capacitance and fanout again, with scan enable and scan mode free
 unset_case_analysis [get_ports {scan_enable scan_mode}]
 estimate_parasitics -placement
@@ -115,6 +213,21 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 40} message]}
     puts "warning: hold repair stopped: $message"
 }
 set_dont_use $hold_cells
+claim_head_cells
+detailed_placement
+connect_supplies
+
+# Recover the setup that the hold buffers took
+# The head's registers sit at the tiles' latency, so the derates part an
+# input's two clock paths by some 85 ps at the slow corner, and a spine input
+# can end 2 ps short behind its hold buffers. The hold buffers are held here,
+# so that only the other cells of those paths change.
+read_sdc_strict constraints/xeq_column.func.sdc
+estimate_parasitics -placement
+set hold_buffers [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_*" *]
+set_dont_touch $hold_buffers
+repair_timing -setup -setup_margin 40
+unset_dont_touch $hold_buffers
 claim_head_cells
 detailed_placement
 connect_supplies
