@@ -19,18 +19,19 @@ main sizes and margins.
 Levels
 ------
 
-=============== ================================================ ================== ============
-Level           Contents                                         Modes              Planned cells
-=============== ================================================ ================== ============
-``xeq_tile``    bus stages, offset lines, receive crossbar,      ``func``,          27,000
-                port registers, barrier chain                    ``shift``
-``xeq_column``  head logic (flat) and eight hardened tiles       ``func``,          10,000 (head)
-                ``u_tile_0`` (next to the head) to ``u_tile_7``  ``shift``,
+=============== ================================================ ================== ==============
+Level           Contents                                         Modes              Cells
+=============== ================================================ ================== ==============
+``xeq_tile``    bus stages, offset lines, receive crossbar,      ``func``,          16,855 synth.,
+                port registers, barrier chain                    ``shift``          31,111 routed
+``xeq_column``  head logic (flat) and eight hardened tiles       ``func``,          7,763 synth.
+                ``u_tile_0`` (next to the head) to ``u_tile_7``  ``shift``,         (head)
                                                                  ``coloff``
-=============== ================================================ ================== ============
+=============== ================================================ ================== ==============
 
-The tile is a hardened partition with its own sign-off configuration, LEF,
-Liberty and GDS. The column is the top.
+The cell counts are those of this RTL at ``OFFSET_DEPTH`` = 14, taps and
+fill cells not counted. The tile is a hardened partition with its own
+sign-off configuration, LEF, Liberty and GDS. The column is the top.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -124,8 +125,29 @@ Synthesis merges registers with equal inputs, among them the four
 ``proc_sync_done`` registers, and the synthesized tile has 6,773 flip-flops,
 stitched in 18 chains of at most 377.
 
-``D`` moves the size most. The accepted range is 8 to 14, and ``D`` was set
-to bring the synthesized tile nearest 27,000 cells (see the run records).
+``D`` moves the size most. The accepted range is 8 to 14, and ``D`` is set to
+14, the top of the range. The plan counted 27,000 cells a tile and 10,000 in
+the head, but this RTL synthesizes to 16,855 cells a tile (6,773 flip-flops
+and 182 clock gates among them) and 7,763 in the head, and no function is
+added or removed to meet the planned figure. The routed tile (R10) has 31,111
+cells, which divide as follows.
+
+=================================================== =======
+Part                                                Cells
+=================================================== =======
+synthesized logic, flip-flops and clock gates        16,854
+port buffers                                          2,458
+clock tree (buffers, delay buffers and dummy loads)   1,722
+timing and slew repair                                  755
+hold buffers (hop budget, ports and shift paths)      9,322
+routed total                                         31,111
+taps (not counted above)                              1,049
+=================================================== =======
+
+Scan swaps each flip-flop for its scan twin in place and adds no cells, and
+one synthesized cell is removed in layout. The hold buffers are mostly the
+tile's share of the hop budget (see Clock), and 1,980 of them are input port
+buffers that hold repair turned into delay cells.
 
 Floorplan
 ---------

@@ -76,6 +76,36 @@ if {$::clock_tree_built} {
     say "clock trees not built ($tile_clock_loads loads on the tile clock port), clocks ideal"
 }
 
+# Count the port budgets from the head's registers, as the column's own sign-off does
+# Flat, the tiles' registers would join the mean arrival that the constraints
+# measure. The clocks are made once here to find the head register nearest the
+# mean, and the constraints take it as their reference.
+if {$::clock_tree_built} {
+    source /opt/signoff/sdc.tcl
+    create_clock -name clk -period 1000 [get_ports clk]
+    create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+    set_propagated_clock [all_clocks]
+    set latencies [::clock_arrival::latencies]
+    foreach clock {clk reg_clk} {
+        set head {}
+        dict for {pin corners} [dict get $latencies $clock] {
+            if {![string match u_tile_* [get_full_name $pin]]} { dict set head $pin [lindex [dict values $corners] 0] }
+        }
+        if {![dict size $head]} { error "no head register on $clock" }
+        set mean [expr {[tcl::mathop::+ {*}[dict values $head]] / [dict size $head]}]
+        set best ""
+        dict for {pin time} $head {
+            set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {![dict exists $rising $clock]} continue
+            set off [expr {abs([lindex [dict values [dict get $rising $clock]] 0] - $mean)}]
+            if {$best eq "" || $off < [lindex $best 0]} { set best [list $off $pin] }
+        }
+        set ::${clock}_reference [list -clock $clock -reference_pin [lindex $best 1]]
+        say [format "%s port budgets count from %s, %.1f ps, the mean of %d head registers" \
+            $clock [get_full_name [lindex $best 1]] [expr {1e12 * $mean}] [dict size $head]]
+    }
+}
+
 # Read the column constraints
 read_sdc $sdc_file
 if {$::clock_tree_built} {
@@ -98,9 +128,22 @@ judge "hold, worst slack" $hold 0.0 min
 # Hold at the head to tile 0 endpoints, and back onto the clamps
 set into_tile0 [get_pins {u_tile_0/down_in_* u_tile_0/sync_down_in u_tile_0/rst_n u_tile_0/column_offset[*]}]
 set from_tile0 [get_pins {u_tile_0/up_out_* u_tile_0/sync_up_out}]
+judge "setup, head to tile 0" [worst_slack max -through $into_tile0] 0.0 min
+judge "setup, tile 0 to head" [worst_slack max -through $from_tile0] 0.0 min
 judge "hold, head to tile 0" [worst_slack min -through $into_tile0] 0.0 min
 judge "hold, tile 0 to head" [worst_slack min -through $from_tile0] 0.0 min
 report_checks -path_delay min -through $into_tile0 -digits 1 >> $report
+
+# Spine and register port paths
+set spine_inputs [get_ports {spine_down_data* spine_down_valid* spine_sync_done}]
+set spine_outputs [get_ports {spine_up_data* spine_up_valid* spine_sync_req}]
+set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set reg_outputs [get_ports {reg_ack reg_rdata* pwr_col_enable}]
+foreach {item ports direction} [list "spine inputs" $spine_inputs -from "spine outputs" $spine_outputs -to \
+        "register port inputs" $reg_inputs -from "register port outputs" $reg_outputs -to] {
+    judge "setup, $item" [worst_slack max $direction $ports] 0.0 min
+    judge "hold, $item" [worst_slack min $direction $ports] 0.0 min
+}
 
 # Hold across the tile 3 to tile 4 boundary, both ways
 set into_tile4 [get_pins {u_tile_4/down_in_* u_tile_4/sync_down_in u_tile_4/rst_n u_tile_4/column_offset[*]}]
