@@ -1,8 +1,8 @@
 # Project checks and simulations
 
 .PHONY: check-models check-scan check-powercycle check-reset-x check-slvt check-flat check-faults \
-	check-models-on fault-models fault-scan-cut fault-scan-held fault-powercycle fault-reset-x \
-	fault-slvt fault-flat-setup fault-flat-hold fault-bumps
+	check-models-on fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-powercycle \
+	fault-reset-x fault-slvt fault-flat-setup fault-flat-hold fault-bumps
 
 # Databases or netlists to check, the placed ones unless given, for example
 # make check-scan COLUMN_DB=build/xeq_column/final/xeq_column.odb TILE_DB=build/xeq_tile/final/xeq_tile.odb
@@ -122,8 +122,8 @@ netlist_of = $(if $(filter %.odb,$1),$(NETLISTS)/$(notdir $(patsubst %/,%,$(dir 
 GOOD_TILE = $$($(PYTHON) scripts/netlist.py $(TILE_DB) $(NETLISTS))
 GOOD_COLUMN = $$($(PYTHON) scripts/netlist.py $(COLUMN_DB) $(NETLISTS))
 
-check-faults: check-models fault-models fault-scan-cut fault-scan-held fault-powercycle fault-reset-x \
-		fault-slvt fault-flat-setup fault-flat-hold fault-bumps fault-channels
+check-faults: check-models fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-powercycle \
+		fault-reset-x fault-slvt fault-flat-setup fault-flat-hold fault-bumps fault-channels
 	@echo "check faults: PASS, every check failed on its bad input"
 
 fault-models:
@@ -141,6 +141,11 @@ fault-scan-held:
 	@mkdir -p $(FAULTS)/$@
 	$(PYTHON) tests/cases/unheld_clamp.py $(GOOD_COLUMN) $(FAULTS)/$@/xeq_column.v
 	$(call expect_failure,$@,check-scan CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,scan shift: error .*clamp enable .* changed)
+
+fault-scan-clock:
+	@mkdir -p $(FAULTS)/$@
+	$(PYTHON) tests/cases/unheld_tile_clock.py $(GOOD_COLUMN) $(FAULTS)/$@/xeq_column.v
+	$(call expect_failure,$@,check-scan CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,scan shift: error .*tile clock gate enable .* changed)
 
 fault-powercycle:
 	@mkdir -p $(FAULTS)/$@
