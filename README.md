@@ -73,12 +73,13 @@ not rebuild what has not changed.
 ## Test command
 
 CI runs `.ci/run`, which calls `make ci`: `signoff run --only
-lock,design,bench,mutants` on both levels, the tile flow through placement
-with its floorplan and scan check (and that check's bad-input case),
-`signoff run --early` on the placed tile and the synthesized column, and the
-SLVT share and after-reset unknown checks. It took 12 minutes here, in a
-clean clone of commit 7550b49 with an empty HOME. The full sign-off of every
-level is `make signoff`, which takes hours and runs outside CI.
+lock,design,bench,coverage,mutants` on both levels, the tile flow through
+placement with its floorplan and scan check (and that check's bad-input
+case), `signoff run --early` on the placed tile and the synthesized column,
+and the SLVT share and after-reset unknown checks. It took 15 minutes (918 s)
+here, in a clean clone of commit 0334d9a with an empty HOME. The full
+sign-off of every level is `make signoff`, which takes hours and runs outside
+CI.
 
 ## Status
 
