@@ -2,7 +2,7 @@
 
 .PHONY: check-models check-scan check-powercycle check-reset-x check-slvt check-flat check-faults \
 	check-models-on fault-models fault-scan-cut fault-scan-held fault-powercycle fault-reset-x \
-	fault-slvt fault-flat-setup fault-flat-hold fault-bumps
+	fault-slvt fault-flat-setup fault-flat-hold fault-bumps check-clock-arcs fault-clock-arcs
 
 # Databases or netlists to check, the placed ones unless given, for example
 # make check-scan COLUMN_DB=build/xeq_column/final/xeq_column.odb TILE_DB=build/xeq_tile/final/xeq_tile.odb
@@ -105,6 +105,40 @@ check-flat:
 	if [ $$status -ne 0 ]; then echo "flat timing: FAIL"; exit 1; fi; \
 	echo "flat timing: PASS at both corners"
 
+# Clock tree arcs of the column's Liberty views against flat timing, one corner a session
+# A corner's flat timing log is read when it is newer than the databases and their
+# parasitics and already holds the clock tree lines. Otherwise the corner is timed here,
+# which is always the case for typ, since check-flat leaves it out. Flat timing's own
+# verdict belongs to check-flat, so only its clock tree lines are judged here. The limit
+# allows for the tiles' clock input nets: the view loads the trunk with the tile pin's
+# capacitance, which holds the wire inside the tile, and flat timing with the column's
+# extraction of the net alone. The latest arrival differs by about 5 ps at every corner.
+CLOCK_ARC_CORNERS ?= slow typ fast
+CLOCK_ARC_VIEWS ?= $(COLUMN)/views
+CLOCK_ARC_LIMIT := 8
+
+check-clock-arcs:
+	@mkdir -p $(CHECKS)/flat
+	@column=$$($(PYTHON) scripts/netlist.py $(COLUMN_DB) $(NETLISTS)); \
+	tile=$$($(PYTHON) scripts/netlist.py $(TILE_DB) $(NETLISTS)); \
+	for spef in $(TILE_SPEF) $(COLUMN_SPEF); do \
+		[ -f $$spef ] || { echo "clock tree arcs: FAIL, $$spef not found"; exit 1; }; \
+	done; \
+	for corner in $(CLOCK_ARC_CORNERS); do \
+		log=$(CHECKS)/flat/$$corner.log; \
+		if [ $$log -nt $(COLUMN_DB) ] && [ $$log -nt $(TILE_DB) ] && [ $$log -nt $(COLUMN_SPEF) ] && \
+				[ $$log -nt $(TILE_SPEF) ] && grep -q "^flat timing ($$corner): clock tree of" $$log; then \
+			echo "clock tree arcs ($$corner): reading $$log"; \
+		else \
+			echo "clock tree arcs ($$corner): timing the column flat, log $$log"; \
+			CORNER=$$corner OUT_DIR=$(CHECKS)/flat TILE_NETLIST=$$tile COLUMN_NETLIST=$$column \
+				TILE_SPEF=$(TILE_SPEF) COLUMN_SPEF=$(COLUMN_SPEF) SPEF_KIND=extracted \
+				timeout $(STA_TIMEOUT) sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || true; \
+		fi; \
+	done; \
+	$(PYTHON) scripts/check_clock_arcs.py --views $(CLOCK_ARC_VIEWS) --flat $(CHECKS)/flat \
+		--limit $(CLOCK_ARC_LIMIT) $(CLOCK_ARC_CORNERS)
+
 # Bad inputs
 # Each target passes only when its check fails and reports the fault.
 define expect_failure
@@ -123,7 +157,7 @@ GOOD_TILE = $$($(PYTHON) scripts/netlist.py $(TILE_DB) $(NETLISTS))
 GOOD_COLUMN = $$($(PYTHON) scripts/netlist.py $(COLUMN_DB) $(NETLISTS))
 
 check-faults: check-models fault-models fault-scan-cut fault-scan-held fault-powercycle fault-reset-x \
-		fault-slvt fault-flat-setup fault-flat-hold fault-bumps fault-channels
+		fault-slvt fault-flat-setup fault-flat-hold fault-bumps fault-channels fault-clock-arcs
 	@echo "check faults: PASS, every check failed on its bad input"
 
 fault-models:
@@ -170,6 +204,13 @@ fault-flat-setup:
 
 fault-flat-hold:
 	$(call expect_failure,$@,check-flat CHECKS=$(FAULTS)/$@ FLAT_SDC=tests/cases/flat_hold_margin.sdc,flat timing \(fast\): hold. tile 3 to tile 4 .* FAIL)
+
+# The view as write_timing_model gives it, against the slow flat timing of the final databases
+fault-clock-arcs:
+	@mkdir -p $(FAULTS)/$@
+	OUT_DIR=$(COLUMN) TILE_DIR=$(TILE) CORNER=slow CASE_LIB=$(FAULTS)/$@/xeq_column.slow.lib \
+		$(OPENROAD) tests/cases/uncorrected_clock_arcs.tcl > $(FAULTS)/$@.case.log
+	$(call expect_failure,$@,check-clock-arcs $(FINAL_DBS) CLOCK_ARC_VIEWS=$(FAULTS)/$@ CLOCK_ARC_CORNERS=slow,clock tree arcs \(slow\): clk +rise .* FAIL. min above max)
 
 fault-bumps:
 	$(call expect_failure,$@,check-bumps BUMPS_TOML=tests/cases/bumps_stale.toml,check-bumps: FAIL. .* differs)

@@ -137,6 +137,32 @@ if {$::clock_tree_built} {
     judge "clock insertion and skew, no tree" "" $insertion_limit max
 }
 
+# Print each clock's earliest and latest arrival at its registers as the column's
+# Liberty view counts them: clock ports undriven and no derates. An SDC cannot take
+# the driving cell off a port, so the cell is set to none.
+if {$::clock_tree_built} {
+    foreach clock {clk reg_clk} {
+        sta::set_drive_cell_cmd NULL NULL [get_ports $clock] NULL 0 0 NULL rise_fall min_max
+    }
+    unset_timing_derate
+    foreach clock {clk reg_clk} {
+        set pins [all_registers -edge_triggered -clock_pins -clock $clock]
+        foreach edge {rise fall} {
+            set offset [sta::time_sta_ui [[sta::find_clock $clock] time $edge]]
+            set early {}
+            set late {}
+            foreach pin $pins {
+                lappend early [get_property $pin arrival_min_$edge]
+                lappend late [get_property $pin arrival_max_$edge]
+            }
+            set earliest [expr {[tcl::mathfunc::min {*}$early] - $offset}]
+            set latest [expr {[tcl::mathfunc::max {*}$late] - $offset}]
+            say [format "clock tree of %s, %s: earliest %.2f ps, latest %.2f ps, %d registers" \
+                $clock $edge $earliest $latest [llength $pins]]
+        }
+    }
+}
+
 say "reports in $report"
 set failed [llength [lsearch -all $verdicts FAIL]]
 if {$failed} {
