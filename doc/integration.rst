@@ -27,11 +27,31 @@ UPF          ``upf/xeq_column.upf``                            ``VDD``, ``VDD_CO
 The Liberty views are written one corner per session from an SDC without a
 driving cell on ``clk``, so their clock-to-output arcs hold no clock driver.
 
-Note that the ``clk`` clock-tree arcs of the column's Liberty read a minimum
-above the maximum (397 ps and 292 ps at the slow corner in R13), which is not
-explained yet. Take the column's insertion delay from flat timing instead,
-which reads 413 to 496 ps at the slow corner from ``clk`` to every register
-(R13).
+The clock-tree arcs of ``clk`` and ``reg_clk`` (``min_clock_tree_path`` and
+``max_clock_tree_path``) give the earliest and the latest arrival at any
+register of the column, tile registers included, counted from the undriven
+pin without derates. Chip timing takes the column's insertion delay from
+them. The views stage writes them again after ``write_timing_model``, which
+leaves the tiles' own trees out of the maximum (it read 292 ps against a
+minimum of 397 ps at the slow corner in R13). ``make check-clock-arcs``
+compares them with flat timing of the same databases at every corner and
+allows 8 ps. With the corrected stage, the R13 databases give these ``clk``
+arcs.
+
+====== ============== ============== ===================== =====================
+Corner Min (rise)     Max (rise)     Flat timing, earliest Flat timing, latest
+====== ============== ============== ===================== =====================
+slow   397.3 ps       503.0 ps       397.3 ps              497.8 ps
+typ    312.2 ps       385.6 ps       312.2 ps              380.3 ps
+fast   263.1 ps       319.0 ps       263.1 ps              313.6 ps
+====== ============== ============== ===================== =====================
+
+The maximum lies about 5 ps above flat timing because the view loads the
+trunk with the tiles' clock pin capacitance, which includes the wire inside
+each tile. The insertion that ``make check-flat`` reports (413 to 496 ps at
+the slow corner in R13) is counted differently: it drives ``clk`` through a
+BUFx4, which adds about 8 ps, and takes the mean of each register's early and
+late arrival.
 
 Supplies
 --------
