@@ -46,9 +46,11 @@ typ    312.2 ps       385.6 ps       312.2 ps              380.3 ps
 fast   263.1 ps       319.0 ps       263.1 ps              313.6 ps
 ====== ============== ============== ===================== =====================
 
-The maximum lies about 5 ps above flat timing because the view loads the
-trunk with the tiles' clock pin capacitance, which includes the wire inside
-each tile. The insertion that ``make check-flat`` reports (413 to 496 ps at
+The maximum lies about 5 ps above flat timing at every corner. The
+difference is on the nets from the trunk into the tiles, where the column's
+and the tiles' parasitics meet: flat timing reads 8 fF on the net into tiles
+6 and 7, and the views stage 18 fF (the column's wire and each tile's clock
+pin capacitance, which holds the tile's own wire). The insertion that ``make check-flat`` reports (413 to 496 ps at
 the slow corner in R13) is counted differently: it drives ``clk`` through a
 BUFx4, which adds about 8 ps, and takes the mean of each register's early and
 late arrival.

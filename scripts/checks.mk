@@ -110,9 +110,10 @@ check-flat:
 # parasitics and already holds the clock tree lines. Otherwise the corner is timed here,
 # which is always the case for typ, since check-flat leaves it out. Flat timing's own
 # verdict belongs to check-flat, so only its clock tree lines are judged here. The limit
-# allows for the tiles' clock input nets: the view loads the trunk with the tile pin's
-# capacitance, which holds the wire inside the tile, and flat timing with the column's
-# extraction of the net alone. The latest arrival differs by about 5 ps at every corner.
+# allows for the nets from the trunk into the tiles, where the column's and the tiles'
+# parasitics meet. Flat timing reads less capacitance there than the views stage (8 fF
+# against 18 fF into tiles 6 and 7 at the slow corner), and its latest arrival comes
+# out about 5 ps earlier at every corner.
 CLOCK_ARC_CORNERS ?= slow typ fast
 CLOCK_ARC_VIEWS ?= $(COLUMN)/views
 CLOCK_ARC_LIMIT := 8
