@@ -32,8 +32,8 @@ The clock-tree arcs of ``clk`` and ``reg_clk`` (``min_clock_tree_path`` and
 register of the column, tile registers included, counted from the undriven
 pin without derates. Chip timing takes the column's insertion delay from
 them. The views stage writes them again after ``write_timing_model``, which
-leaves the tiles' own trees out of the maximum (it read 292 ps against a
-minimum of 397 ps at the slow corner in R13). ``make check-clock-arcs``
+leaves a tile's own tree out of any arc whose register lies in a tile (the
+maximum read 292 ps against a minimum of 397 ps at the slow corner in R13). ``make check-clock-arcs``
 compares them with flat timing of the same databases at every corner and
 allows 8 ps. With the corrected stage, the R13 databases give these ``clk``
 arcs.
@@ -46,8 +46,8 @@ typ    312.2 ps       385.6 ps       312.2 ps              380.3 ps
 fast   263.1 ps       319.0 ps       263.1 ps              313.6 ps
 ====== ============== ============== ===================== =====================
 
-The maximum lies about 5 ps above flat timing at every corner. The
-difference is on the nets from the trunk into the tiles, where the column's
+Where the earliest or the latest register lies in a tile, the arc reads
+about 5 ps above flat timing at every corner. The difference is on the nets from the trunk into the tiles, where the column's
 and the tiles' parasitics meet: flat timing reads 8 fF on the net into tiles
 6 and 7, and the views stage 18 fF (the column's wire and each tile's clock
 pin capacitance, which holds the tile's own wire). The insertion that ``make check-flat`` reports (413 to 496 ps at

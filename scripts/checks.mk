@@ -211,7 +211,7 @@ fault-clock-arcs:
 	@mkdir -p $(FAULTS)/$@
 	OUT_DIR=$(COLUMN) TILE_DIR=$(TILE) CORNER=slow CASE_LIB=$(FAULTS)/$@/xeq_column.slow.lib \
 		$(OPENROAD) tests/cases/uncorrected_clock_arcs.tcl > $(FAULTS)/$@.case.log
-	$(call expect_failure,$@,check-clock-arcs $(FINAL_DBS) CLOCK_ARC_VIEWS=$(FAULTS)/$@ CLOCK_ARC_CORNERS=slow,clock tree arcs \(slow\): clk +rise .* FAIL. min above max)
+	$(call expect_failure,$@,check-clock-arcs $(FINAL_DBS) CLOCK_ARC_VIEWS=$(FAULTS)/$@ CLOCK_ARC_CORNERS=slow,clock tree arcs \(slow\): clk +rise .* FAIL. .*max -[0-9.]+ ps from flat timing)
 
 fault-bumps:
 	$(call expect_failure,$@,check-bumps BUMPS_TOML=tests/cases/bumps_stale.toml,check-bumps: FAIL. .* differs)

@@ -27,11 +27,12 @@ set lib_file $out_dir/views/xeq_column.$corner.lib
 write_timing_model -library_name xeq_column_$corner -cell_name xeq_column $lib_file
 
 # Correct the clock tree arcs
-# write_timing_model picks the latest register by its whole latency but writes only
-# the latency up to its clock pin. Where that register is in a tile, the tile's own
-# tree drops out, and max_clock_tree_path came out below min (292 ps against 397 at
-# the slow corner). The arcs are written again from report_clock_latency, which
-# counts the tiles' trees, with the derates off as the writer has them.
+# write_timing_model picks the earliest and the latest register by their whole
+# latency but writes only the latency up to their clock pin. Where that register is
+# in a tile, the tile's own tree drops out (max_clock_tree_path of clk read 292 ps
+# against a min of 397 at the slow corner in R13). The arcs are written again from
+# report_clock_latency, which counts the tiles' trees, with the derates off as the
+# writer has them.
 unset_timing_derate
 set figures {}
 foreach clock {clk reg_clk} {

@@ -1,8 +1,8 @@
 # Column Liberty view with the writer's own clock tree arcs
 #
 # Writes the final column's timing model at CORNER to CASE_LIB as the views stage
-# wrote it before it corrected the clock tree arcs: max_clock_tree_path of clk then
-# leaves out the tiles' own trees and falls below min.
+# wrote it before it corrected the clock tree arcs. The arcs of clk then leave out
+# the tiles' own trees, and in R13 max_clock_tree_path fell below min.
 
 source $::env(FLOW_DIR)/common.tcl
 set out_dir $::env(OUT_DIR)
