@@ -183,21 +183,64 @@ ci-checks: tile-place column-synth
 # Sign-off of every level from a clean checkout
 # Layout to GDS with the hand-off views, the sign-off command on each level
 # (the tile first, since the column reads its report), then the project's
-# own checks on the final databases. Every step runs; the target fails if any did.
+# own checks on the final databases. The tile's sign-off runs beside the
+# column's layout, and the own checks beside the column's sign-off. Every
+# step runs, each leaves its verdict under build/signoff/steps, and the target
+# fails if any step did.
 # Flat timing reads the tile's extracted parasitics from its final stage and the
 # column's from its hand-off views (one extraction serves every corner).
 FINAL_DBS := COLUMN_DB=$(COLUMN)/final/xeq_column.odb TILE_DB=$(TILE)/final/xeq_tile.odb \
 	TILE_SPEF=$(TILE)/final/xeq_tile.spef COLUMN_SPEF=$(COLUMN)/views/xeq_column.slow.spef
-OWN_CHECKS := check-scan check-powercycle check-reset-x check-slvt check-flat check-channels
+OWN_CHECKS := check-scan check-powercycle check-reset-x check-slvt check-flat check-clock-arcs check-channels
+STEPS := $(BUILD)/signoff/steps
+SIGNOFF_RECORD ?= --record
 
-signoff: handoff check-bumps
-	status=0; \
-	signoff run signoff/xeq_tile.toml -j 8 || status=1; \
-	signoff run signoff/xeq_column.toml -j 8 || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check $(FINAL_DBS) || status=1; done; \
-	$(MAKE) check-faults || status=1; \
-	CHECK_ODB=$(TILE)/final/xeq_tile.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	exit $$status
+# Run a step and keep its verdict without stopping the others
+define step
+	@mkdir -p $(STEPS)
+	@echo "signoff step $1: started $$(date -u +%H:%M:%S)"
+	@if $2 > $(STEPS)/$1.log 2>&1; then echo PASS > $(STEPS)/$1; else echo FAIL > $(STEPS)/$1; fi
+	@echo "signoff step $1: $$(cat $(STEPS)/$1) at $$(date -u +%H:%M:%S), log $(STEPS)/$1.log"
+endef
+
+.PHONY: signoff signoff-steps signoff-tile signoff-column signoff-checks
+signoff:
+	@rm -rf $(STEPS)
+	@echo "signoff: started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD)"
+	-$(MAKE) --no-print-directory -j 3 signoff-steps
+	@echo "signoff: ended $$(date -u '+%F %T')"
+	@status=0; for step in tile-final signoff-tile handoff signoff-column $(OWN_CHECKS) check-bumps check-faults \
+			check-floorplan; do \
+		verdict=$$(cat $(STEPS)/$$step 2>/dev/null || echo "FAIL, did not run"); \
+		echo "  $$step: $$verdict"; [ "$$verdict" = PASS ] || status=1; \
+	done; exit $$status
+
+signoff-steps: signoff-tile signoff-column signoff-checks
+
+$(STEPS)/tile-final.done:
+	$(call step,tile-final,$(MAKE) --no-print-directory tile-final)
+	@touch $@
+
+$(STEPS)/handoff.done: $(STEPS)/tile-final.done
+	$(call step,handoff,$(MAKE) --no-print-directory handoff)
+	@touch $@
+
+signoff-tile: $(STEPS)/tile-final.done
+	$(call step,signoff-tile,signoff run signoff/xeq_tile.toml -j 8 $(SIGNOFF_RECORD))
+
+signoff-column: signoff-tile $(STEPS)/handoff.done
+	$(call step,signoff-column,signoff run signoff/xeq_column.toml -j 8 $(SIGNOFF_RECORD))
+
+signoff-checks: $(STEPS)/handoff.done
+	@for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory signoff-check CHECK=$$check; done
+	$(call step,check-bumps,$(MAKE) --no-print-directory check-bumps)
+	$(call step,check-faults,$(MAKE) --no-print-directory check-faults)
+	$(call step,check-floorplan,env CHECK_ODB=$(TILE)/final/xeq_tile.odb $(OPENROAD) scripts/check_floorplan.tcl)
+
+.PHONY: signoff-check
+signoff-check:
+	$(call step,$(CHECK),$(MAKE) --no-print-directory $(CHECK) $(FINAL_DBS))
 
 # Early sign-off of both levels, on the placed databases
 early: tile-place column-place
