@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 reading concrete cases through it step by step. A second reading added R13 to
-R16. Each row gives the failing case, its severity, the fix now in the design
+R16, and flat timing of the routed column added R17. Each row gives the failing case, its severity, the fix now in the design
 and the test or run that covers it. "Open" in the last column means that the
 test or run is not built yet. Such items are listed in ``signoff/pending``.
 
@@ -104,8 +104,10 @@ test or run is not built yet. Such items are listed in ``signoff/pending``.
      - The ``cells`` limits are twice the planned sizes and would pass an
        overfull tile.
      - medium
-     - None to the limit. ``OFFSET_DEPTH`` is set for the count nearest
-       27,000 and utilization is checked on the placed tile.
+     - None to the limit. ``OFFSET_DEPTH`` is 14, the top of its range, and
+       the specification gives the cells this RTL has (16,855 synthesized,
+       31,111 routed), not the planned 27,000. Utilization is checked on the
+       placed tile.
      - synthesis cell count, floorplan check
    * - R13
      - ``reg_rst_n`` alone resets the sequencer to off, which drops the rail
@@ -138,3 +140,15 @@ test or run is not built yet. Such items are listed in ``signoff/pending``.
      - flat timing across the tile 3 to tile 4 boundary
        (``make check-flat``) on the final netlists: +90.5 ps of hold at FF,
        run R13
+   * - R17
+     - The ninth branch matches the trunk at the tile clock pins, but the
+       tile adds its own tree, so the head's registers are clocked some
+       70 ps (SS) before the tiles' and skew across the column reaches
+       82.9 ps of the 100 ps budget. Flat timing, counting port budgets
+       from every register's mean, then read +0.2 ps on a spine input.
+     - medium
+     - The tree stage delays the head's tree to the tiles' register latency
+       at SS and FF, and flat timing counts port budgets from the head's
+       registers, as the column's sign-off does.
+     - flat timing (``make check-flat``) on the final netlists: 31.8 ps of
+       skew across the column at SS, run R15
