@@ -153,6 +153,7 @@ $(COLUMN)/place/xeq_column.odb: $(COLUMN)/keys/place.key
 
 include flow/tile/backend.mk
 include flow/column/backend.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 # Continuous integration

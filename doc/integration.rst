@@ -33,6 +33,71 @@ explained yet. Take the column's insertion delay from flat timing instead,
 which reads 413 to 496 ps at the slow corner from ``clk`` to every register
 (R13).
 
+Hand-off set
+------------
+
+``make handoff`` builds both levels from a clean clone and writes every file
+that chip integration takes into ``build/handoff/``, named after the design.
+None of it is committed. ``make check-handoff`` then reads each file in the
+tool that you would use: each SDC alone in OpenSTA with the netlist, Liberty
+and SPEF of its corner, the abstract with the netlist and the power intent in
+OpenROAD, and the GDS in KLayout.
+
+The project's constraints count the port budgets from the clock arrival at a
+reference register near the mean arrival, which only a timer with the layout
+can find. The hand-off SDC files hold that arrival as a number, so there is a
+file for each mode and corner. Read the one of the corner that you time. They
+source nothing, and give the same slack as sign-off on the hand-off netlist
+and SPEF.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+carry the same parasitics, as sign-off's extraction does. For flat timing of
+the column, read the tile's SPEF once for each of the eight instances
+(``read_spef -path u_tile_0`` and so on). The tile's supply pin is ``VDD``,
+which the column ties to ``VDD_COL``.
+
+============================== =====================================================================
+File                           Contents
+============================== =====================================================================
+``xeq_tile.gds``               tile layout
+``xeq_tile.lef``               tile abstract
+``xeq_tile.slow.lib``          tile timing view at the slow corner
+``xeq_tile.typ.lib``           tile timing view at the typical corner
+``xeq_tile.fast.lib``          tile timing view at the fast corner
+``xeq_tile.v``                 tile netlist for timing and simulation, no fill, decap or tap cells
+``xeq_tile.pg.v``              tile netlist with supply pins and every instance
+``xeq_tile.slow.spef``         tile parasitics for the slow corner
+``xeq_tile.typ.spef``          tile parasitics for the typical corner
+``xeq_tile.fast.spef``         tile parasitics for the fast corner
+``xeq_tile.func.slow.sdc``     tile constraints, mode ``func``, slow corner
+``xeq_tile.func.typ.sdc``      tile constraints, mode ``func``, typical corner
+``xeq_tile.func.fast.sdc``     tile constraints, mode ``func``, fast corner
+``xeq_tile.shift.slow.sdc``    tile constraints, mode ``shift``, slow corner
+``xeq_tile.shift.typ.sdc``     tile constraints, mode ``shift``, typical corner
+``xeq_tile.shift.fast.sdc``    tile constraints, mode ``shift``, fast corner
+``xeq_tile.upf``               tile power intent
+``xeq_column.gds``             column layout, the tiles merged in
+``xeq_column.lef``             column abstract
+``xeq_column.slow.lib``        column timing view at the slow corner
+``xeq_column.typ.lib``         column timing view at the typical corner
+``xeq_column.fast.lib``        column timing view at the fast corner
+``xeq_column.v``               column netlist for timing and simulation, no fill, decap or tap cells
+``xeq_column.pg.v``            column netlist with supply pins and every instance
+``xeq_column.slow.spef``       column parasitics for the slow corner
+``xeq_column.typ.spef``        column parasitics for the typical corner
+``xeq_column.fast.spef``       column parasitics for the fast corner
+``xeq_column.func.slow.sdc``   column constraints, mode ``func``, slow corner
+``xeq_column.func.typ.sdc``    column constraints, mode ``func``, typical corner
+``xeq_column.func.fast.sdc``   column constraints, mode ``func``, fast corner
+``xeq_column.shift.slow.sdc``  column constraints, mode ``shift``, slow corner
+``xeq_column.shift.typ.sdc``   column constraints, mode ``shift``, typical corner
+``xeq_column.shift.fast.sdc``  column constraints, mode ``shift``, fast corner
+``xeq_column.coloff.slow.sdc`` column constraints, mode ``coloff``, slow corner
+``xeq_column.coloff.typ.sdc``  column constraints, mode ``coloff``, typical corner
+``xeq_column.coloff.fast.sdc`` column constraints, mode ``coloff``, fast corner
+``xeq_column.upf``             column power intent
+============================== =====================================================================
+
 Supplies
 --------
 

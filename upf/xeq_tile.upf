@@ -1,0 +1,22 @@
+# Exchange tile power intent
+
+# One domain, on the column's switched rail
+# The tile's supply pin is VDD, which the column ties to VDD_COL.
+create_power_domain PD_TILE -include_scope
+
+# Supplies
+create_supply_port VDD
+create_supply_port VSS
+create_supply_net VDD
+create_supply_net VSS
+connect_supply_net VDD -ports VDD
+connect_supply_net VSS -ports VSS
+set_domain_supply_net PD_TILE -primary_power_net VDD -primary_ground_net VSS
+
+# Power states
+# VDD_COL is switched off with the column, so the tile has no isolation or retention of its own.
+add_port_state VDD -state {ON 0.7} -state {OFF off}
+add_port_state VSS -state {GND 0}
+create_pst tile_states -supplies {VDD VSS}
+add_pst_state live -pst tile_states -state {ON GND}
+add_pst_state off -pst tile_states -state {OFF GND}

@@ -62,7 +62,8 @@ a fresh clone builds into a plain `build/` folder and starts empty.
 | `make tile-place`, `make column-place` | synthesis, floorplan, grid and placement of a level |
 | `make views` | the tile's LEF and Liberty (slow, typ, fast) |
 | `make tile-final`, `make column-final` | routed database, netlist and GDS of a level |
-| `make handoff` | both levels to GDS with the column's LEF, Liberty, SPEF and netlist |
+| `make handoff` | both levels to GDS, and the hand-off set of both in `build/handoff/` (listed in `doc/integration.rst`) |
+| `make check-handoff` | each file of the hand-off set read in OpenSTA, OpenROAD or KLayout |
 | `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks |
 | `make check-faults` | each own check on its bad input, passing only when the check fails |
 | `make ci` | what CI runs (below) |
