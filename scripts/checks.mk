@@ -49,9 +49,19 @@ check-scan:
 	$(call simulate,$(CHECKS)/scan/scan_shift.vvp,,$(CHECKS)/scan/scan_shift.log,scan shift)
 
 # Power cycle and reset from unknown state, one testbench in two modes
-$(CHECKS)/power/power_cycle.vvp: FORCE
+# They run on the hand-off netlists: those in build/handoff when no database is given, or those
+# that make handoff writes from a final database that is given. A netlist or another database
+# is simulated as given.
+power_netlist = $(if $(filter file,$(origin $1)),$(or $(wildcard $3),$($1)),$(if $(filter $2,$($1)),$3,$($1)))
+POWER_TILE := $(call power_netlist,TILE_DB,$(TILE)/final/xeq_tile.odb,$(HANDOFF)/xeq_tile.v)
+POWER_COLUMN := $(call power_netlist,COLUMN_DB,$(COLUMN)/final/xeq_column.odb,$(HANDOFF)/xeq_column.v)
+POWER_HANDOFF := $(filter $(HANDOFF)/%,$(POWER_TILE) $(POWER_COLUMN))
+
+$(CHECKS)/power/power_cycle.vvp: FORCE $(POWER_HANDOFF)
 	@mkdir -p $(@D)
-	@$(netlists); \
+	@column=$$($(PYTHON) scripts/netlist.py $(POWER_COLUMN) $(NETLISTS)); \
+	tile=$$($(PYTHON) scripts/netlist.py $(POWER_TILE) $(NETLISTS)); \
+	$(PYTHON) scripts/cell_models.py --out $(MODELS) --json $(MODELS:.v=.json) $$column $$tile; \
 	$(PYTHON) scripts/tile_state.py --tile $$tile --cells $(MODELS:.v=.json) --out $(@D)/tile_state.vh; \
 	echo "power cycle: compiling $$column with $$tile"; \
 	$(IVERILOG) -o $@ -s power_cycle_tb -I $(@D) $(MODELS) $$tile $$column tests/sim/power_cycle_tb.sv
@@ -121,9 +131,10 @@ endef
 netlist_of = $(if $(filter %.odb,$1),$(NETLISTS)/$(notdir $(patsubst %/,%,$(dir $1)))/$(notdir $(1:.odb=.v)),$1)
 GOOD_TILE = $$($(PYTHON) scripts/netlist.py $(TILE_DB) $(NETLISTS))
 GOOD_COLUMN = $$($(PYTHON) scripts/netlist.py $(COLUMN_DB) $(NETLISTS))
+GOOD_POWER_COLUMN = $$($(PYTHON) scripts/netlist.py $(POWER_COLUMN) $(NETLISTS))
 
 check-faults: check-models fault-models fault-scan-cut fault-scan-held fault-powercycle fault-reset-x \
-		fault-slvt fault-flat-setup fault-flat-hold fault-bumps fault-channels
+		fault-slvt fault-flat-setup fault-flat-hold fault-bumps fault-channels fault-handoff
 	@echo "check faults: PASS, every check failed on its bad input"
 
 fault-models:
@@ -142,14 +153,15 @@ fault-scan-held:
 	$(PYTHON) tests/cases/unheld_clamp.py $(GOOD_COLUMN) $(FAULTS)/$@/xeq_column.v
 	$(call expect_failure,$@,check-scan CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,scan shift: error .*clamp enable .* changed)
 
-fault-powercycle:
+# The power-cycle cases edit the netlist that the good run simulates
+fault-powercycle: $(POWER_HANDOFF)
 	@mkdir -p $(FAULTS)/$@
-	$(PYTHON) tests/cases/bypass_clamp.py $(GOOD_COLUMN) $(FAULTS)/$@/xeq_column.v
+	$(PYTHON) tests/cases/bypass_clamp.py $(GOOD_POWER_COLUMN) $(FAULTS)/$@/xeq_column.v
 	$(call expect_failure,$@,check-powercycle CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,spine_up_valid is unknown)
 
-fault-reset-x:
+fault-reset-x: $(POWER_HANDOFF)
 	@mkdir -p $(FAULTS)/$@
-	$(PYTHON) tests/cases/open_ack_register.py $(GOOD_COLUMN) $(FAULTS)/$@/xeq_column.v
+	$(PYTHON) tests/cases/open_ack_register.py $(GOOD_POWER_COLUMN) $(FAULTS)/$@/xeq_column.v
 	$(call expect_failure,$@,check-reset-x CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,reg_ack is unknown)
 
 fault-slvt:
