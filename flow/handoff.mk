@@ -91,7 +91,7 @@ check-handoff:
 		CHECK_OUTLINE=$(CHECKS)/handoff/$$design.outline DESIGN=$$design HANDOFF_DIR=$(HANDOFF) \
 			$(OPENROAD) scripts/check_handoff_layout.tcl > $$log 2>&1 || status=1; \
 		grep "^handoff (" $$log || { tail -n 5 $$log; status=1; }; \
-		macro=$$([ $$design = xeq_column ] && echo "--macro xeq_tile=8"); \
+		macro=; if [ $$design = xeq_column ]; then macro="--macro xeq_tile=8"; fi; \
 		$$PYTHON_EXE scripts/check_handoff_gds.py $(HANDOFF)/$$design.gds --design $$design \
 			--outline $(CHECKS)/handoff/$$design.outline $$macro || status=1; \
 	done; \

@@ -1,4 +1,4 @@
-# Hand-off abstract, netlist and power intent read together in OpenROAD
+# Hand-off abstract, netlist with supply pins and power intent read together in OpenROAD
 
 source $::env(FLOW_DIR)/common.tcl
 set design $::env(DESIGN)
@@ -26,23 +26,40 @@ set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL" || ![$master isBlock]} { fail "$handoff_dir/$design.lef holds no block $design" }
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
-set lef_pins {}
-foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} { lappend lef_pins [$mterm getName] }
-}
-say [format "abstract %.3f x %.3f um, %d signal pins" $width $height [llength $lef_pins]]
+set lef_pins [lmap mterm [$master getMTerms] { $mterm getName }]
+say [format "abstract %.3f x %.3f um, %d pins" $width $height [llength $lef_pins]]
 
-# Link the netlist on the abstracts and compare its ports with the abstract's pins
-read_verilog $handoff_dir/$design.v
+# Link the netlist with supply pins on the abstracts and compare its ports with the abstract's pins
+set netlist $handoff_dir/$design.pg.v
+read_verilog $netlist
 link_design $design
-set ports [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }]
+set block [ord::get_db_block]
+set ports [lmap bterm [$block getBTerms] { $bterm getName }]
 set missing [lmap pin $lef_pins { if {$pin in $ports} continue; set pin }]
 set extra [lmap port $ports { if {$port in $lef_pins} continue; set port }]
 if {[llength $missing] || [llength $extra]} {
     fail "abstract and netlist differ: [llength $missing] pins not in the netlist ([lrange $missing 0 4]),\
         [llength $extra] ports not in the abstract ([lrange $extra 0 4])"
 }
-say "$handoff_dir/$design.v links, its [llength $ports] ports are the abstract's pins"
+
+# Stop on a supply pin left unconnected
+set supply 0
+set floating 0
+set rails {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        incr supply
+        if {[$iterm getNet] eq "NULL"} {
+            incr floating
+        } else {
+            dict incr rails [[$iterm getNet] getName]
+        }
+    }
+}
+if {$floating} { fail "$floating of $supply supply pins in $netlist are unconnected" }
+say "$netlist links, [llength [$block getInsts]] instances, its [llength $ports] ports are the abstract's pins"
+say "supply pins by net: [join [lmap {net count} $rails { list $net $count }] {, }]"
 
 # Check the power intent's supplies and references
 # OpenROAD's read_upf takes no supply ports or power states, so the file is read here
