@@ -70,7 +70,7 @@ test or run is not built yet. Such items are listed in ``signoff/pending``.
        the clamps open 40 cycles after the release.
      - bench runs ``test=exchange_reset`` and ``test=power_cycle``;
        ``gatesim``; four-state power cycle (``make check-powercycle``) on
-       the final netlists, run R13
+       the hand-off netlists, run R14
    * - R8
      - Casing the column clock gate off in ``coloff`` leaves every tile pin
        unclocked, so ``check_setup`` is not clean.

@@ -22,4 +22,5 @@ R10   xeq_tile      sign-off     +57.4    0     +4.7 FF  0        0     4,833   
 R11   xeq_column    sign-off     +71.8    0     +6.3 FF  0        0     2,224 (head)   1afd64a
 R12   xeq_column    sign-off     +73.4    0     +6.7 FF  0        0     2,225 (head)   5843ca4
 R13   xeq_column    sign-off     +68.2    0     +7.1 FF  0        0     2,225 (head)   9d10a9a
+R14   both          hand-off     +68.2    0     +7.1 FF  n/a      n/a   n/a            6be79c7
 ===== ============= ============ ======== ===== ======== ======== ===== ============== ============

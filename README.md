@@ -115,6 +115,10 @@ Closed:
   coverage and mutants above their bars at both levels (R13).
 - The column's hand-off views: LEF, Liberty at three corners (one session
   each), SPEF and netlist (`make column-views`).
+- The hand-off set of both levels in `build/handoff/` (`make handoff`, 37
+  files), each file read in its tool by `make check-handoff`. Its SDCs,
+  one for each mode and corner, give sign-off's slack, and the power-cycle
+  and after-reset simulations run on its netlists (R14).
 
 Open, or known weaknesses:
 
@@ -134,4 +138,10 @@ Open, or known weaknesses:
   it), and a shortened `STOP` wait that is equivalent at the ports within
   the specified clocks.
 - `make signoff` as a whole, from a clean checkout, has not been run in one
-  piece; its steps were run one by one on this machine (R11 to R13).
+  piece; its steps were run one by one on this machine (R11 to R14).
+- No UPF reader on this machine takes the UPF files, so `make
+  check-handoff` checks only their supplies and the names they create and
+  use (R14).
+- In the `shift` mode OpenSTA leaves 4,060 tile and 15,141 column endpoints
+  unconstrained with the project's own constraints, where sign-off's
+  `constrained` check counts none. The cause is not known yet (R14).
