@@ -54,7 +54,8 @@ The kit has one set of extraction rules, so the three SPEF files of a level
 carry the same parasitics, as sign-off's extraction does. For flat timing of
 the column, read the tile's SPEF once for each of the eight instances
 (``read_spef -path u_tile_0`` and so on). The tile's supply pin is ``VDD``,
-which the column ties to ``VDD_COL``.
+which the column ties to ``VDD_COL``. The timing views list the supply pins
+as plain inputs without timing arcs, so leave them out of your input delays.
 
 ============================== =====================================================================
 File                           Contents

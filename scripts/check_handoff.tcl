@@ -106,4 +106,31 @@ if {[regexp -all -line {^(Warning|Error)} $log]} {
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 say [format "worst slack at %s with %s: setup %.1f ps, hold %.1f ps" $corner $spef $setup $hold]
+
+# Compare the level's timing view of the corner with the netlist's ports
+# write_timing_model gives the supply pins as plain inputs; they are taken from the power intent.
+set channel [open $handoff_dir/$design.upf]
+set supplies [lmap {whole port} [regexp -all -inline -line {^\s*create_supply_port\s+(\S+)} [read $channel]] { set port }]
+close $channel
+set lib $handoff_dir/$design.$corner.lib
+set log [captured [list read_liberty $lib]]
+if {[regexp -all -line {^(Warning|Error)} $log]} {
+    puts $log
+    fail "$lib gave warnings"
+}
+set cell [get_lib_cells -quiet ${design}_$corner/$design]
+if {$cell eq ""} { fail "$lib holds no cell $design" }
+set ports [lmap port [get_ports *] { get_full_name $port }]
+set pins [lmap pin [get_lib_pins ${design}_$corner/$design/*] { get_name $pin }]
+set missing [lmap port $ports { if {$port in $pins} continue; set port }]
+set extra [lmap pin $pins {
+    if {$pin in $ports || $pin in $supplies || [lsearch -glob $ports "$pin\\\[*"] >= 0} continue
+    set pin
+}]
+if {[llength $missing] || [llength $extra]} {
+    fail "$lib and the netlist differ: [llength $missing] ports not in the view ([lrange $missing 0 4]),\
+        [llength $extra] pins not in the netlist ([lrange $extra 0 4])"
+}
+set inputs [lmap pin $supplies { if {$pin ni $pins} continue; set pin }]
+say "$lib reads, its cell has the netlist's [llength $ports] ports, and [llength $inputs] supply pins as inputs"
 say "PASS, $sdc reads alone with no warning, and check_setup is clean"
