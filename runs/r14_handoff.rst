@@ -45,7 +45,8 @@ The SPEF files come from one extraction of each final database with the
 kit's rules. Past the header's date they are identical to the three corners
 that sign-off extracted from the same databases.
 
-``make check-handoff`` passed on this build::
+``make check-handoff`` passed on this build, again at commit 93d40d6 once it
+also compared each timing view with its netlist::
 
     handoff (xeq_tile layout): build/handoff/xeq_tile.pg.v links, 186185 instances, its 4441 ports are the abstract's pins
     handoff (xeq_tile layout): build/handoff/xeq_tile.upf: domains PD_TILE, supply ports VDD VSS as in the abstract
@@ -55,6 +56,7 @@ that sign-off extracted from the same databases.
     handoff (xeq_column gds): 8 copies of xeq_tile, 148.608 x 63.720 um, 76 child cells
     handoff (xeq_tile func): worst slack at fast with build/handoff/xeq_tile.fast.spef: setup 315.0 ps, hold 4.7 ps
     handoff (xeq_column func): worst slack at slow with build/handoff/xeq_column.slow.spef: setup 68.2 ps, hold 27.0 ps
+    handoff (xeq_column func): build/handoff/xeq_column.slow.lib reads, its cell has the netlist's 4837 ports, and 3 supply pins as inputs
     handoff (xeq_column coloff): PASS, build/handoff/xeq_column.coloff.fast.sdc reads alone with no warning, and check_setup is clean
     check handoff: PASS, every file of build/handoff reads in its tool
 
@@ -165,5 +167,8 @@ Not run or not checked
   hand-off files. Sign-off's ``constrained`` check reads 0 in that mode. The
   hand-off check holds each file to the count of the project's constraints,
   not to zero, and the cause is not explained yet.
+* The timing views that ``write_timing_model`` writes list the supply pins
+  (``VDD`` and ``VSS``, and ``VDD_COL`` for the column) as plain inputs. The
+  check accepts them as such, and the integration notes say so.
 * ``make signoff`` and ``make check-faults`` as a whole were not run. Only
   ``fault-handoff``, ``fault-powercycle`` and ``fault-reset-x`` were.
