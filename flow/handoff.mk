@@ -1,5 +1,4 @@
 # Hand-off set for chip integration
-# build/handoff holds every view of both levels under the design's name; doc/integration.rst lists them.
 
 .PHONY: handoff-tile handoff-column
 
@@ -79,21 +78,17 @@ $(HANDOFF)/xeq_column.%.sdc: $(COLUMN)/keys/handoff_sdc.key
 # Check the set as an integrator reads it: each SDC alone in OpenSTA with the netlist, Liberty and
 # SPEF of its corner, the abstract with the netlist and power intent in OpenROAD, the GDS in KLayout.
 # The check reads the set as it is and never builds it.
-.PHONY: check-handoff check-handoff-sdc fault-handoff
+.PHONY: check-handoff check-handoff-layout check-handoff-gds check-handoff-sdc \
+	fault-handoff fault-handoff-upf fault-handoff-gds
 HANDOFF_SDC_CHECKS := $(foreach mode,$(TILE_MODES),$(CORNERS:%=xeq_tile:$(mode):%)) \
 	$(foreach mode,$(COLUMN_MODES),$(CORNERS:%=xeq_column:$(mode):%))
+CHECK_DIR ?= $(HANDOFF)
+OUTLINE ?= $(CHECKS)/handoff/$(DESIGN).outline
 
 check-handoff:
-	@mkdir -p $(CHECKS)/handoff
 	@status=0; \
 	for design in xeq_tile xeq_column; do \
-		log=$(CHECKS)/handoff/$$design.layout.log; \
-		CHECK_OUTLINE=$(CHECKS)/handoff/$$design.outline DESIGN=$$design HANDOFF_DIR=$(HANDOFF) \
-			$(OPENROAD) scripts/check_handoff_layout.tcl > $$log 2>&1 || status=1; \
-		grep "^handoff (" $$log || { tail -n 5 $$log; status=1; }; \
-		macro=; if [ $$design = xeq_column ]; then macro="--macro xeq_tile=8"; fi; \
-		$$PYTHON_EXE scripts/check_handoff_gds.py $(HANDOFF)/$$design.gds --design $$design \
-			--outline $(CHECKS)/handoff/$$design.outline $$macro || status=1; \
+		$(MAKE) --no-print-directory check-handoff-layout check-handoff-gds DESIGN=$$design || status=1; \
 	done; \
 	for check in $(HANDOFF_SDC_CHECKS); do \
 		IFS=: read design mode corner <<< "$$check"; \
@@ -103,6 +98,18 @@ check-handoff:
 	if [ $$status -ne 0 ]; then echo "check handoff: FAIL"; exit 1; fi; \
 	echo "check handoff: PASS, every file of $(HANDOFF) reads in its tool"
 
+check-handoff-layout:
+	@mkdir -p $(CHECKS)/handoff
+	@log=$(CHECKS)/handoff/$(DESIGN).layout.log; \
+	CHECK_OUTLINE=$(CHECKS)/handoff/$(DESIGN).outline DESIGN=$(DESIGN) HANDOFF_DIR=$(CHECK_DIR) \
+		$(OPENROAD) scripts/check_handoff_layout.tcl > $$log 2>&1 || true; \
+	grep "^handoff (" $$log || tail -n 5 $$log; \
+	grep -q "^handoff ($(DESIGN) layout): PASS" $$log
+
+check-handoff-gds:
+	@$$PYTHON_EXE scripts/check_handoff_gds.py $(CHECK_DIR)/$(DESIGN).gds --design $(DESIGN) --outline $(OUTLINE) \
+		$(if $(filter xeq_column,$(DESIGN)),--macro xeq_tile=8)
+
 check-handoff-sdc:
 	@mkdir -p $(CHECKS)/handoff
 	@log=$(CHECKS)/handoff/$(DESIGN).$(MODE).$(CORNER).log; \
@@ -111,8 +118,21 @@ check-handoff-sdc:
 	grep -E "^(handoff|Error)" $$log || tail -n 5 $$log; \
 	grep -q "^handoff ($(DESIGN) $(MODE)): PASS" $$log
 
-fault-handoff:
+fault-handoff: fault-handoff-upf fault-handoff-gds
 	@mkdir -p $(FAULTS)/$@
 	$(PYTHON) tests/cases/drop_port_delay.py $(HANDOFF)/xeq_tile.func.slow.sdc $(FAULTS)/$@/xeq_tile.func.slow.sdc
 	$(call expect_failure,$@,check-handoff-sdc CHECKS=$(FAULTS)/$@ DESIGN=xeq_tile MODE=func CORNER=slow \
 		CHECK_SDC=$(FAULTS)/$@/xeq_tile.func.slow.sdc,handoff .* FAIL. check_setup reports)
+
+# The column's power intent without its VSS port, beside the column's own abstract and netlist
+fault-handoff-upf:
+	@mkdir -p $(FAULTS)/$@
+	ln -sf $(abspath $(HANDOFF)/xeq_tile.lef $(HANDOFF)/xeq_column.lef $(HANDOFF)/xeq_column.pg.v) $(FAULTS)/$@/
+	grep -v "^create_supply_port VSS" $(HANDOFF)/xeq_column.upf > $(FAULTS)/$@/xeq_column.upf
+	$(call expect_failure,$@,check-handoff-layout CHECKS=$(FAULTS)/$@ CHECK_DIR=$(FAULTS)/$@ DESIGN=xeq_column,names port VSS. which it never creates)
+
+# The tile's layout held to an abstract one row (1.08 um) taller
+fault-handoff-gds:
+	@mkdir -p $(FAULTS)/$@
+	echo "148.608 64.800" > $(FAULTS)/$@/xeq_tile.outline
+	$(call expect_failure,$@,check-handoff-gds DESIGN=xeq_tile OUTLINE=$(FAULTS)/$@/xeq_tile.outline,handoff .xeq_tile gds.: FAIL. layout 148.608 x 63.720 um)

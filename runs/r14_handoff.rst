@@ -148,7 +148,11 @@ both checks still failed on them::
 
 ``fault-handoff`` drops the two delays of ``proc_rx_valid[0]`` from the
 tile's ``func`` file at the slow corner, and OpenSTA reports the output
-without a delay.
+without a delay. Its two companions, added at the next commit, hold the
+other parts of the check to a bad input::
+
+    fault-handoff-upf: PASS, the check failed: handoff (xeq_column layout): FAIL, build/checks/faults/fault-handoff-upf/xeq_column.upf names port VSS, which it never creates
+    fault-handoff-gds: PASS, the check failed: handoff (xeq_tile gds): FAIL, layout 148.608 x 63.720 um, abstract 148.608 x 64.800 um
 
 Not run or not checked
 ----------------------
@@ -171,4 +175,5 @@ Not run or not checked
   (``VDD`` and ``VSS``, and ``VDD_COL`` for the column) as plain inputs. The
   check accepts them as such, and the integration notes say so.
 * ``make signoff`` and ``make check-faults`` as a whole were not run. Only
-  ``fault-handoff``, ``fault-powercycle`` and ``fault-reset-x`` were.
+  ``fault-handoff`` (with ``fault-handoff-upf`` and ``fault-handoff-gds``),
+  ``fault-powercycle`` and ``fault-reset-x`` were.
