@@ -148,7 +148,7 @@ both checks still failed on them::
 
 ``fault-handoff`` drops the two delays of ``proc_rx_valid[0]`` from the
 tile's ``func`` file at the slow corner, and OpenSTA reports the output
-without a delay. Its two companions, added at the next commit, hold the
+without a delay. Its two companions, added at commit f931e44, hold the
 other parts of the check to a bad input::
 
     fault-handoff-upf: PASS, the check failed: handoff (xeq_column layout): FAIL, build/checks/faults/fault-handoff-upf/xeq_column.upf names port VSS, which it never creates
