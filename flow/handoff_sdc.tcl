@@ -22,9 +22,10 @@ read_sdc_strict $sdc
 # Count the endpoints that the mode leaves unconstrained, for the check of the written file
 tee -quiet -variable log { check_setup -unconstrained_endpoints }
 set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $log -> unconstrained
+regexp {There (?:are|is) (\d+) unconstrained endpoint} $log -> unconstrained
 puts "$unconstrained unconstrained endpoints in $mode"
 
+# Write the constraints as the timer holds them
 set written $handoff_dir/$design.$mode.$corner.written.sdc
 write_sdc -no_timestamp $written
 set channel [open $written]

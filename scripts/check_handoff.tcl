@@ -74,7 +74,7 @@ if {![regexp {leave (\d+) endpoints unconstrained} $text -> expected]} {
     fail "$sdc does not say how many endpoints the project's constraints leave unconstrained"
 }
 set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} [captured {check_setup -unconstrained_endpoints}] -> unconstrained
+regexp {There (?:are|is) (\d+) unconstrained endpoint} [captured {check_setup -unconstrained_endpoints}] -> unconstrained
 if {$unconstrained != $expected} {
     fail "$unconstrained unconstrained endpoints, where the project's constraints leave $expected"
 }
