@@ -45,8 +45,9 @@ The SPEF files come from one extraction of each final database with the
 kit's rules. Past the header's date they are identical to the three corners
 that sign-off extracted from the same databases.
 
-``make check-handoff`` passed on this build, again at commit 93d40d6 once it
-also compared each timing view with its netlist::
+``make check-handoff`` passed on this build, and again at commit 76410a1,
+where it also compares each timing view with its netlist and where
+``make handoff`` wrote the same SDC files byte for byte::
 
     handoff (xeq_tile layout): build/handoff/xeq_tile.pg.v links, 186185 instances, its 4441 ports are the abstract's pins
     handoff (xeq_tile layout): build/handoff/xeq_tile.upf: domains PD_TILE, supply ports VDD VSS as in the abstract
