@@ -101,10 +101,11 @@ The simulation does not cover:
 
 * timing: the models have no delay, so glitches on the clamps, races at the
   rail switch and the synchronizers' metastability are not simulated;
-* the 6,063 logic cells of the column outside the head that are on
-  ``VDD_COL`` (buffers in the side channels and at the processor ports).
-  Only the tiles' outputs and state are forced unknown, so these cells keep
-  driving while the rail is off;
+* the 6,063 cells of the column outside the head that are on ``VDD_COL``
+  (2,634 buffers, 2,480 hold buffers and 949 tie cells). Only the tiles'
+  outputs and state are forced unknown, so these cells keep driving while
+  the rail is off, and an unpowered tie cell or buffer that reaches the
+  head would not show;
 * the force-zero of the head-to-tile nets while the rail is off, as nothing
   watches the tile inputs;
 * the supplies themselves: the netlist has no supply pins and no UPF is
