@@ -176,6 +176,12 @@ Not run or not checked
 * The timing views that ``write_timing_model`` writes list the supply pins
   (``VDD`` and ``VSS``, and ``VDD_COL`` for the column) as plain inputs. The
   check accepts them as such, and the integration notes say so.
+* A later column, built with a newer clock-tree flow than this branch
+  holds, was not covered. Copied into this build, its tree stage's keys no
+  longer matched, so this branch's flow rebuilt the column from the trunk
+  stage. The result gave hand-off netlists and SDC files identical byte for
+  byte to those of the runs above, so the figures here are those of R13's
+  column.
 * ``make signoff`` and ``make check-faults`` as a whole were not run. Only
   ``fault-handoff`` (with ``fault-handoff-upf`` and ``fault-handoff-gds``),
   ``fault-powercycle`` and ``fault-reset-x`` were.
