@@ -153,6 +153,7 @@ $(COLUMN)/place/xeq_column.odb: $(COLUMN)/keys/place.key
 
 include flow/tile/backend.mk
 include flow/column/backend.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 # Continuous integration
@@ -191,7 +192,7 @@ ci-checks: tile-place column-synth
 # column's from its hand-off views (one extraction serves every corner).
 FINAL_DBS := COLUMN_DB=$(COLUMN)/final/xeq_column.odb TILE_DB=$(TILE)/final/xeq_tile.odb \
 	TILE_SPEF=$(TILE)/final/xeq_tile.spef COLUMN_SPEF=$(COLUMN)/views/xeq_column.slow.spef
-OWN_CHECKS := check-scan check-powercycle check-reset-x check-slvt check-flat check-clock-arcs check-channels
+OWN_CHECKS := check-handoff check-scan check-powercycle check-reset-x check-slvt check-flat check-clock-arcs check-channels
 STEPS := $(BUILD)/signoff/steps
 SIGNOFF_RECORD ?= --record
 
