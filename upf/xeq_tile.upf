@@ -1,17 +1,17 @@
 # Exchange tile power intent
 
 # One domain, on the column's switched rail
-# The tile's supply pin is VDD, which the column ties to VDD_COL.
+# The tile's supply pin is named VDD, and the net on it is VDD_COL, as in the column.
 create_power_domain PD_TILE -include_scope
 
 # Supplies
 create_supply_port VDD
 create_supply_port VSS
-create_supply_net VDD
+create_supply_net VDD_COL
 create_supply_net VSS
-connect_supply_net VDD -ports VDD
+connect_supply_net VDD_COL -ports VDD
 connect_supply_net VSS -ports VSS
-set_domain_supply_net PD_TILE -primary_power_net VDD -primary_ground_net VSS
+set_domain_supply_net PD_TILE -primary_power_net VDD_COL -primary_ground_net VSS
 
 # Power states
 # VDD_COL is switched off with the column, so the tile has no isolation or retention of its own.
