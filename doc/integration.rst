@@ -1,31 +1,153 @@
 Cullman-XEQ integration notes
 =============================
 
-The column is delivered as one hard macro, ``xeq_column``, with the eight
+The column is delivered as one hard macro, ``xeq_column``, with its eight
 tiles already placed inside it. You place 46 copies on the chip, connect the
 spine ports to the exchange spine, the processor ports to the processor
 tiles beside each exchange tile, and the register port to the chip's
-configuration network.
+configuration network. The ports and registers themselves are described in
+the interface description (Cullman-XEQ interface).
 
-Views
------
+Hand-off set
+------------
 
-============ ================================================= =================================
-View         File (after ``make``)                             Notes
-============ ================================================= =================================
-GDS          ``build/xeq_column/final/xeq_column.gds``         tiles merged in
-LEF          ``build/xeq_column/views/xeq_column.lef``         pins on M3 to M7
-Liberty      ``build/xeq_column/views/xeq_column.CORNER.lib``  slow, typ, fast
-netlist      ``build/xeq_column/views/xeq_column.v``           tiles as instances
-tile netlist ``build/xeq_tile/final/xeq_tile.v``               one module, eight copies
-SPEF         ``build/xeq_column/views/xeq_column.CORNER.spef`` one extraction, a copy per corner
-tile SPEF    ``build/xeq_tile/final/xeq_tile.spef``            one extraction for every copy
-SDC          ``constraints/xeq_column.MODE.sdc``               ``func``, ``shift``, ``coloff``
-UPF          ``upf/xeq_column.upf``                            ``VDD``, ``VDD_COL``, ``VSS``
-============ ================================================= =================================
+``make handoff`` builds both levels to GDS and writes every file that chip
+integration takes into ``build/handoff/``, named after the design. None of it
+is committed. In the table ``CORNER`` is ``slow``, ``typ`` or ``fast``, and
+``MODE`` is ``func`` or ``shift`` for the tile and ``func``, ``shift`` or
+``coloff`` for the column, which makes 17 tile files and 20 column files.
 
-The Liberty views are written one corner per session from an SDC without a
-driving cell on ``clk``, so their clock-to-output arcs hold no clock driver.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - File
+     - Contents
+     - Written by
+   * - ``xeq_tile.gds``
+     - tile layout
+     - ``make tile-final``
+   * - ``xeq_column.gds``
+     - column layout, the tiles merged in
+     - ``make column-final``
+   * - ``xeq_tile.lef``, ``xeq_tile.CORNER.lib``
+     - tile abstract, and timing view of each corner
+     - ``make views``
+   * - ``xeq_column.lef``, ``xeq_column.CORNER.lib``
+     - column abstract (pins on M3 to M7), and timing view of each corner
+       with the clock-tree arcs
+     - ``make column-views``
+   * - ``DESIGN.v``
+     - netlist for timing and simulation, without fill, decap or tap cells.
+       The column's holds the tiles as eight instances of the tile module.
+     - ``make handoff-tile``, ``make handoff-column``
+   * - ``DESIGN.pg.v``
+     - netlist with supply pins and every instance
+     - as ``DESIGN.v``
+   * - ``DESIGN.CORNER.spef``
+     - parasitics of the level, one extraction for every corner
+     - as ``DESIGN.v``
+   * - ``DESIGN.MODE.CORNER.sdc``
+     - constraints that stand alone, one file a mode and corner
+     - ``make handoff-tile``, ``make handoff-column``
+   * - ``DESIGN.upf``
+     - power intent (``VDD``, ``VDD_COL``, ``VSS``)
+     - copied from ``upf/``
+
+The layouts come from each level's final stage (``build/LEVEL/final``) and
+the abstracts and timing views from its views stage (``build/LEVEL/views``).
+The netlists and parasitics are written from the final database by
+``flow/handoff_extract.tcl``, and the constraints by ``flow/handoff_sdc.tcl``
+(see `Port timing`_). The timing views are written one corner per session.
+
+``make check-handoff`` reads each file in the tool that you would use: each
+SDC alone in OpenSTA with the netlist, Liberty and SPEF of its corner, the
+abstract with the netlist and the power intent in OpenROAD, and the GDS in
+KLayout. The kit has one set of extraction rules, so the three SPEF files of
+a level carry the same parasitics, as sign-off's extraction does. For flat
+timing of the column, read the tile's SPEF once for each of the eight
+instances (``read_spef -path u_tile_0`` and so on).
+
+Supplies and bumps
+------------------
+
+============ ======================================================= ================
+Rail         Feeds                                                   Switched
+============ ======================================================= ================
+``VDD``      the head                                                never
+``VDD_COL``  the tiles and every column-level cell outside the head  by the regulator
+``VSS``      everything                                              never
+============ ======================================================= ================
+
+``VDD`` must stay on whenever the chip is on. Both supplies are at the same
+voltage. The tile's supply pin is ``VDD``, which the column ties to
+``VDD_COL``. The processor tiles beside the column must be on the same
+``VDD_COL`` rail, because the processor ports have no clamps. The board
+regulator switches ``VDD_COL`` through ``pwr_col_enable`` and
+``pwr_col_good`` (see `Power sequencing`_).
+
+The column takes its supplies from 36 bumps on a 50 um grid over the whole
+die, in three columns and twelve rows. The top row, over the head, holds the
+three ``VDD`` bumps. Below it ``VDD_COL`` (16 bumps) and ``VSS`` (17 bumps)
+alternate in a checkerboard. The bump map is
+``signoff/xeq_column.bumps.toml``. It holds 15 feed points on M9 under each
+pad, and gives the pad centres that your package plan must match. The
+finish stage (``flow/column/finish.tcl``) writes it from the final database,
+``make bumps`` copies it into the sign-off configuration, and ``make
+check-bumps`` fails when the committed copy differs from the final
+database's.
+
+The requirements allow a static IR drop of 3% at 1.25 times the peak
+workload's power and share it as 0.5% in the tile and 2.5% at the column.
+Static drop is linear in current, so the locked limits at the workload's own
+power are 0.4% in the tile and 2.0% at the column. Sign-off takes each feed
+point as an ideal source, so the drop in your package and bump network is
+outside these figures.
+
+====== ============= ======= ===== ====
+Level  Rail          IR drop Limit Run
+====== ============= ======= ===== ====
+tile   either rail   0.33%   0.4%  R10
+column ``VDD_COL``   0.94%   2.0%  R13
+column ``VSS``       1.64%   2.0%  R13
+column ``VDD``       0.57%   2.0%  R13
+====== ============= ======= ===== ====
+
+The workload draws 163.3 mW in the column (R13) and 18.67 mW in one tile
+(R10).
+
+Clocks
+------
+
+Drive ``clk`` into the pin at the head's north-west corner, where the chip's
+clock spine ends. The column's own trunk reaches every tile, and the head's
+registers hang on a ninth branch whose delay the tree stage matches to the
+tiles' registers. ``reg_clk`` enters on the head's west edge and clocks only
+head registers. The two clocks are asynchronous.
+
+Flat timing (``make check-flat``) gives the insertion by register group.
+It drives each clock pin through a ``BUFx4_ASAP7_75t_L`` and takes the mean
+of each register's early and late arrival.
+
+======================== ============================ ================= ================= ====
+Pin and group            Registers                    SS                FF                Run
+======================== ============================ ================= ================= ====
+``clk``, head            2,148                        480.6 to 489.9 ps 309.8 to 317.5 ps R15
+``clk``, tiles           6,773 in each of 8           464.0 to 495.8 ps 290.5 to 313.0 ps R15
+``clk``, across column   every register               31.8 ps skew      27.0 ps skew      R15
+``clk``, inside a tile   6,773                        31.0 ps skew      21.6 ps skew      R15
+``reg_clk``, head        46                           71.2 ps (mean)    45.0 ps (mean)    R15
+======================== ============================ ================= ================= ====
+
+The limits are 595 ps of insertion at SS, 100 ps of skew across the column
+and 80 ps inside a tile. The clock pin slew is 22.8 ps at TT against 60 ps
+(R13).
+
+Clock-tree arcs of the timing view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The column's timing views are written from an SDC without a driving cell on
+``clk``, so their clock-to-output arcs hold no clock driver.
 
 The clock-tree arcs of ``clk`` and ``reg_clk`` (``min_clock_tree_path`` and
 ``max_clock_tree_path``) give the earliest and the latest arrival at any
@@ -33,10 +155,10 @@ register of the column, tile registers included, counted from the undriven
 pin without derates. Chip timing takes the column's insertion delay from
 them. The views stage writes them again after ``write_timing_model``, which
 leaves a tile's own tree out of any arc whose register lies in a tile (the
-maximum read 292 ps against a minimum of 397 ps at the slow corner in R13). ``make check-clock-arcs``
-compares them with flat timing of the same databases at every corner and
-allows 8 ps. With the corrected stage, the R13 databases give these ``clk``
-arcs.
+maximum read 292 ps against a minimum of 397 ps at the slow corner in R13).
+``make check-clock-arcs`` compares them with flat timing of the same
+databases at every corner and allows 8 ps. With the corrected stage, the R13
+databases give these ``clk`` arcs.
 
 ====== ============== ============== ===================== =====================
 Corner Min (rise)     Max (rise)     Flat timing, earliest Flat timing, latest
@@ -47,136 +169,319 @@ fast   263.1 ps       319.0 ps       263.1 ps              313.6 ps
 ====== ============== ============== ===================== =====================
 
 Where the earliest or the latest register lies in a tile, the arc reads
-about 5 ps above flat timing at every corner. The difference is on the nets from the trunk into the tiles, where the column's
-and the tiles' parasitics meet: flat timing reads 8 fF on the net into tiles
-6 and 7, and the views stage 18 fF (the column's wire and each tile's clock
-pin capacitance, which holds the tile's own wire). The insertion that ``make check-flat`` reports (413 to 496 ps at
-the slow corner in R13) is counted differently: it drives ``clk`` through a
-BUFx4, which adds about 8 ps, and takes the mean of each register's early and
-late arrival.
-
-Hand-off set
-------------
-
-``make handoff`` builds both levels from a clean clone and writes every file
-that chip integration takes into ``build/handoff/``, named after the design.
-None of it is committed. ``make check-handoff`` then reads each file in the
-tool that you would use: each SDC alone in OpenSTA with the netlist, Liberty
-and SPEF of its corner, the abstract with the netlist and the power intent in
-OpenROAD, and the GDS in KLayout.
-
-The project's constraints count the port budgets from the clock arrival at a
-reference register near the mean arrival, which only a timer with the layout
-can find. The hand-off SDC files hold that arrival as a number, so there is a
-file for each mode and corner. Read the one of the corner that you time. They
-source nothing, and give the same slack as sign-off on the hand-off netlist
-and SPEF.
-
-The kit has one set of extraction rules, so the three SPEF files of a level
-carry the same parasitics, as sign-off's extraction does. For flat timing of
-the column, read the tile's SPEF once for each of the eight instances
-(``read_spef -path u_tile_0`` and so on). The tile's supply pin is ``VDD``,
-which the column ties to ``VDD_COL``. The timing views list the supply pins
-as plain inputs without timing arcs, so leave them out of your input delays.
-
-============================== =====================================================================
-File                           Contents
-============================== =====================================================================
-``xeq_tile.gds``               tile layout
-``xeq_tile.lef``               tile abstract
-``xeq_tile.slow.lib``          tile timing view at the slow corner
-``xeq_tile.typ.lib``           tile timing view at the typical corner
-``xeq_tile.fast.lib``          tile timing view at the fast corner
-``xeq_tile.v``                 tile netlist for timing and simulation, no fill, decap or tap cells
-``xeq_tile.pg.v``              tile netlist with supply pins and every instance
-``xeq_tile.slow.spef``         tile parasitics for the slow corner
-``xeq_tile.typ.spef``          tile parasitics for the typical corner
-``xeq_tile.fast.spef``         tile parasitics for the fast corner
-``xeq_tile.func.slow.sdc``     tile constraints, mode ``func``, slow corner
-``xeq_tile.func.typ.sdc``      tile constraints, mode ``func``, typical corner
-``xeq_tile.func.fast.sdc``     tile constraints, mode ``func``, fast corner
-``xeq_tile.shift.slow.sdc``    tile constraints, mode ``shift``, slow corner
-``xeq_tile.shift.typ.sdc``     tile constraints, mode ``shift``, typical corner
-``xeq_tile.shift.fast.sdc``    tile constraints, mode ``shift``, fast corner
-``xeq_tile.upf``               tile power intent
-``xeq_column.gds``             column layout, the tiles merged in
-``xeq_column.lef``             column abstract
-``xeq_column.slow.lib``        column timing view at the slow corner
-``xeq_column.typ.lib``         column timing view at the typical corner
-``xeq_column.fast.lib``        column timing view at the fast corner
-``xeq_column.v``               column netlist for timing and simulation, no fill, decap or tap cells
-``xeq_column.pg.v``            column netlist with supply pins and every instance
-``xeq_column.slow.spef``       column parasitics for the slow corner
-``xeq_column.typ.spef``        column parasitics for the typical corner
-``xeq_column.fast.spef``       column parasitics for the fast corner
-``xeq_column.func.slow.sdc``   column constraints, mode ``func``, slow corner
-``xeq_column.func.typ.sdc``    column constraints, mode ``func``, typical corner
-``xeq_column.func.fast.sdc``   column constraints, mode ``func``, fast corner
-``xeq_column.shift.slow.sdc``  column constraints, mode ``shift``, slow corner
-``xeq_column.shift.typ.sdc``   column constraints, mode ``shift``, typical corner
-``xeq_column.shift.fast.sdc``  column constraints, mode ``shift``, fast corner
-``xeq_column.coloff.slow.sdc`` column constraints, mode ``coloff``, slow corner
-``xeq_column.coloff.typ.sdc``  column constraints, mode ``coloff``, typical corner
-``xeq_column.coloff.fast.sdc`` column constraints, mode ``coloff``, fast corner
-``xeq_column.upf``             column power intent
-============================== =====================================================================
-
-Supplies
---------
-
-``VDD`` feeds the head and must stay on whenever the chip is on. ``VDD_COL``
-feeds the tiles and every column-level cell outside the head, and is switched
-by the board regulator through ``pwr_col_enable`` and ``pwr_col_good``. Both
-rails are at the same voltage and share ``VSS``. The processor tiles beside
-the column must be on the same ``VDD_COL`` rail, because the processor ports
-have no clamps. Bring each rail in on its own bumps on the 50 um grid over
-the column, with at least one row over the head.
-
-Clocks and resets
------------------
-
-Drive ``clk`` into the pin at the head's north-west corner, where the chip's
-clock spine ends. The column's own trunk reaches every tile, and its
-insertion delay counts from that pin. ``reg_clk`` is asynchronous to ``clk``.
-Both resets are asynchronous and active low. Assert both together at power-on
-and hold them for at least four cycles of the slower clock. Either may later
-be pulsed alone with the effects given in the interface description.
+about 5 ps above flat timing at every corner. The difference is on the nets
+from the trunk into the tiles, where the column's and the tiles' parasitics
+meet. Flat timing reads 8 fF on the net into tiles 6 and 7, and the views
+stage 18 fF (the column's wire and each tile's clock pin capacitance, which
+holds the tile's own wire). The insertion by register group (see
+`Clocks`_) is counted differently, and its ``BUFx4_ASAP7_75t_L`` driver adds
+about 8 ps. No record gives the arcs of the R15 column, whose head registers
+are clocked later than in R13.
 
 Port timing
 -----------
 
-The budgets are counted from the mean clock arrival at the column's port
-registers.
+The port budgets are set in the mode SDCs (``constraints/xeq_column.func.sdc``
+and its ``shift`` and ``coloff`` companions, which source
+``xeq_column.shared.sdc``). In ``func`` and ``coloff`` they are these, with a
+minimum of 0 on every port.
 
-================== ===================== =====================
-Ports              Input delay (max)     Output delay (max)
-================== ===================== =====================
-``spine_*``        450 ps                450 ps
-``proc_*``         350 ps                350 ps
-``reg_*``          2.0 ns on ``reg_clk`` 2.0 ns on ``reg_clk``
-``pwr_col_enable``                       2.0 ns on ``reg_clk``
-``pwr_col_good``   asynchronous
-================== ===================== =====================
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
 
-Bringing a column up
---------------------
+   * - Ports
+     - Clock
+     - Input delay (max)
+     - Output delay (max)
+   * - ``spine_down_*``, ``spine_sync_done`` / ``spine_up_*``,
+       ``spine_sync_req``
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - ``proc_tx_*``, ``proc_rx_select``, ``proc_sync_req`` /
+       ``proc_rx_*``, ``proc_sync_done``
+     - ``clk``
+     - 350 ps
+     - 350 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` /
+       ``reg_ack``, ``reg_rdata``, ``pwr_col_enable``
+     - ``reg_clk``
+     - 2000 ps
+     - 2000 ps
+   * - ``scan_enable``, ``scan_mode``, ``scan_tile_in``, ``scan_head_in[6:0]``
+       / ``scan_tile_out``, ``scan_head_out[6:0]``
+     - ``clk``
+     - 450 ps (45%)
+     - 450 ps (45%)
+   * - ``scan_head_in[7]`` / ``scan_head_out[7]``
+     - ``reg_clk``
+     - 2250 ps (45%)
+     - 2250 ps (45%)
+   * - ``rst_n``, ``reg_rst_n``, ``pwr_col_good``
+     - none
+     - at most 1.0 ns from the pin to the synchronizer, no hold check
+     -
 
-#. After reset, wait until ``STATUS.power_state`` reads ``OFF`` (0).
-#. Write ``COLUMN_OFFSET`` with the column's alignment, 0 to ``D - 7``.
-#. Write 1 to ``POWER_CONTROL.power_request``.
-#. Poll ``STATUS`` until ``power_state`` reads ``ON`` (3) and ``column_live``
-   is 1. Traffic may start from the next cycle.
+The clock periods are 1000 ps for ``clk`` and 5000 ps for ``reg_clk``, with
+30 ps of setup and 8 ps of hold uncertainty and 5% early and late derates.
+Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF. In the
+``shift`` mode both clocks run at 10 ns and every budget is 2000 ps.
 
-To power the column down, write 0 to ``power_request`` and poll until
-``power_state`` reads ``OFF``. While the column is off, ``spine_sync_req``
-reads 1, so the chip's barrier does not wait for it. A new offset takes effect
-only at the next tile reset, so change it between jobs, with a power cycle or
-an ``rst_n`` pulse.
+Every budget counts from the mean clock arrival at the head's registers.
+The constraints name the head register nearest that mean as the reference
+pin (``-reference_pin``), and the timer launches inputs and captures outputs
+at its arrival. The tiles are hard macros in the column's own timing, so
+only the head's registers set the mean. That arrival needs the built tree
+and the parasitics, which your timer will not have with the abstract and
+the timing view, so the hand-off SDCs carry it as plain numbers: the
+reference's late arrival is added to the ``-max`` input delays and taken
+from the ``-max`` output delays, and its early arrival is used in the same
+way for ``-min``. The numbers depend on the corner, so read the hand-off SDC
+of the corner that you time. In R14 (the R13 column) the ``clk`` reference
+arrived at 446.0 ps late and 387.4 ps early at SS. Read alone with the
+hand-off netlist, timing view and SPEF, those files gave sign-off's slack.
 
-Test
+For your registers this means:
+
+* A chip register that drives a ``clk`` input must get its word to the pin
+  no later than the budget (450 ps on the spine, 350 ps on a processor port)
+  after the edge reaches the column's reference register, and must not
+  change it before that edge.
+* A chip register that captures a ``clk`` output sees the word at most
+  550 ps (spine) or 650 ps (processor) after the reference edge, and has the
+  rest of the cycle for wire and its own setup. The previous word stays
+  until the reference edge at the earliest.
+* Skew between your register and the reference comes out of these budgets.
+  A register clocked before the reference gains setup and loses hold on a
+  path into the column, and loses setup and gains hold on a path out of it.
+  Balance these registers to the head's registers (480.6 to 489.9 ps after
+  the ``clk`` pin at SS and 309.8 to 317.5 ps at FF, R15), or count the
+  difference against the budgets.
+* The register port counts in the same way from the ``reg_clk`` reference,
+  whose mean is 71.2 ps at SS and 45.0 ps at FF (R15). With 2000 ps of a
+  5000 ps period on each side, its skew matters little.
+
+Flat timing has counted from the same reference since R15, the head register
+nearest the head's mean. Before, it took the mean of every register, tile
+registers included, and read +0.2 ps of setup on a spine input of the R13
+column where the column's own sign-off read +68.2 ps. On the R15 column flat
+timing and the column's sign-off timing read the same worst slacks.
+
+==================================== =============== ===============
+Figure                               R13             R15
+==================================== =============== ===============
+column sign-off, setup SS / hold FF  +68.2 / +7.1 ps +32.3 / +5.5 ps
+spine inputs, setup SS / hold FF     +68.2 / +19.6   +32.3 / +16.5
+spine outputs, setup SS / hold FF    +371.6 / +47.2  +373.0 / +47.2
+register port inputs, hold FF        +8.8 ps         +8.7 ps
+register port outputs, hold FF       +49.3 ps        +49.2 ps
+==================================== =============== ===============
+
+The port rows are flat timing of each column with the R15 script. The spine
+inputs carry the column's thinnest setup margin, because the R15 head clock
+arrives later and widens their window under the derates. The R15 sign-off
+figures come from the timing checks alone.
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each passes a two-stage
+synchronizer in the head, so it takes effect two cycles of its clock after
+the pin falls and ends two cycles after it rises.
+
+=================== ===========================================================================
+Reset               Effect
+=================== ===========================================================================
+Both together       cold start: every register is reset, ``pwr_col_enable`` is 0, and the
+                    sequencer starts in ``RAMP_DOWN``
+``rst_n`` alone     exchange reset: the clamps close and the tiles are held in reset with
+                    their clock running. A column that was on restarts when ``rst_n`` ends and
+                    is live again about 60 cycles later, with the last written offset.
+``reg_rst_n`` alone register port reset: ``offset_refused`` and ``power_fault`` are cleared, and
+                    the sequencer, ``POWER_CONTROL`` and ``COLUMN_OFFSET`` keep their values
+=================== ===========================================================================
+
+Assert both together at power-on, with both clocks running, and hold them
+for at least four cycles of the slower clock. Never use ``reg_rst_n`` alone
+to turn a column off, because it leaves the rail on. The full rules are in
+the interface description (Cullman-XEQ interface, Resets).
+
+Power sequencing
+----------------
+
+The sequencer in the head runs on ``reg_clk`` and is driven through four
+registers. Addresses are register indices.
+
+======= ================= ====== ======================================================
+Address Register          Access Fields used here
+======= ================= ====== ======================================================
+0x00    ``IDENT``         RO     [31:16] 0x5845, [15:8] ``D - 7``, [7:0] ``D`` (14)
+0x01    ``POWER_CONTROL`` RW     [0] ``power_request``
+0x02    ``COLUMN_OFFSET`` RW     [3:0] ``offset``, 0 to ``D - 7``
+0x03    ``STATUS``        RO     [2:0] ``power_state``, [3] ``column_live``,
+                                 [4] ``power_good``, [6] ``offset_refused``,
+                                 [7] ``power_fault``
+======= ================= ====== ======================================================
+
+``power_state`` reads 0 (``OFF``), 1 (``RAMP_UP``), 2 (``START``), 3
+(``ON``), 4 (``STOP``) or 5 (``RAMP_DOWN``). ``pwr_col_enable`` is 1 in
+``RAMP_UP``, ``START``, ``ON`` and ``STOP``. The exchange side of a start and
+a stop is counted in ``clk`` cycles, so ``clk`` must run from the write of
+``power_request`` until the column is live, and again until it is off.
+
+Powering up
+~~~~~~~~~~~
+
+#. Assert ``rst_n`` and ``reg_rst_n`` together, then release them. The
+   sequencer leaves ``RAMP_DOWN`` for ``OFF`` once it sees ``pwr_col_good``
+   at 0, since the rail may still be up from before the reset.
+#. Read ``STATUS`` until ``power_state`` is 0. You may read ``IDENT`` to
+   check ``D``.
+#. Write ``COLUMN_OFFSET`` with the column's alignment, 0 to 7. Read
+   ``STATUS`` and check that ``offset_refused`` is 0.
+#. Write 1 to ``POWER_CONTROL``. The sequencer moves to ``RAMP_UP`` and
+   raises ``pwr_col_enable``.
+#. The regulator brings ``VDD_COL`` up and then raises ``pwr_col_good``.
+   ``STATUS.power_good`` follows two or three ``reg_clk`` cycles later, and
+   the sequencer moves to ``START``.
+#. The head starts the column without further writes. It stops forcing the
+   nets into tile 0 to zero, enables the tile clock through a synchronizer,
+   holds the tiles in reset and copies the offset into the exchange domain.
+   After 16 ``clk`` cycles of reset with no offset write pending it releases
+   the reset, and tile ``t`` leaves reset ``t + 1`` cycles later, so the
+   farthest tile (tile 7) leaves it 8 cycles after the head. The clamps open
+   40 cycles after the release.
+#. Read ``STATUS`` until ``power_state`` is 3 and ``column_live`` is 1.
+   Traffic may start from the next cycle.
+
+Powering down
+~~~~~~~~~~~~~
+
+#. Finish the job's traffic. Words still in flight are discarded.
+#. Write 0 to ``POWER_CONTROL``. The sequencer moves to ``STOP``, where the
+   clamps close and the tiles are reset at once. After 16 ``clk`` cycles the
+   tile clock stops and the head forces the nets into tile 0 to zero.
+#. The sequencer moves to ``RAMP_DOWN`` and drops ``pwr_col_enable``. The
+   regulator switches ``VDD_COL`` off and then drops ``pwr_col_good``.
+#. Read ``STATUS`` until ``power_state`` is 0. From then on
+   ``spine_sync_req`` reads 1, so the chip's barrier does not wait for the
+   column. The processor outputs are unknown while the rail is off.
+
+A new offset takes effect only at the next tile reset, so write
+``COLUMN_OFFSET`` between jobs and follow it with a power cycle or an
+``rst_n`` pulse.
+
+Regulator handshake
+~~~~~~~~~~~~~~~~~~~
+
+* Raise ``pwr_col_good`` only once ``VDD_COL`` is in regulation after
+  ``pwr_col_enable`` has risen, and drop it once the rail is off after the
+  enable has fallen. The column counts as off only after ``power_good`` has
+  been seen at 0, and a power-up starts only from ``OFF``.
+* ``pwr_col_good`` is asynchronous and passes a synchronizer. If
+  ``power_request`` is cleared during ``RAMP_UP``, the sequencer still waits
+  for ``pwr_col_good`` and then moves to ``RAMP_DOWN``, so the regulator
+  always finishes a cycle that it has begun.
+* The sequencer has no time-out in ``RAMP_UP`` or ``RAMP_DOWN``. Give your
+  polling loop its own limit.
+* If ``pwr_col_good`` falls while the sequencer is in ``START`` or ``ON``,
+  the sequencer stops the column at once, clears ``power_request`` and sets
+  ``power_fault``. The clamps close about two ``reg_clk`` and three ``clk``
+  cycles after the fall. Wait for ``OFF``, then write 1 to ``POWER_CONTROL``
+  to clear ``power_fault`` and power up again.
+
+While ``scan_mode`` is 1 the head holds ``pwr_col_enable``, the tile clock
+enable, the force-zero release and the clamp enables at their powered
+values, whatever the sequencer's state (see `Scan`_).
+
+Scan
 ----
 
+Every flip-flop is a scan flip-flop, stitched into 152 chains of at most 377
+flip-flops, each in one clock domain and one power domain.
+
+=============== ========== ============================ ============ ===========
+Chains          Count      Ports                        Clock        Supply
+=============== ========== ============================ ============ ===========
+tile            18 x 8     ``scan_tile_in``,            ``clk``      ``VDD_COL``
+                           ``scan_tile_out``
+head 0 to 6     7          ``scan_head_in[6:0]``,       ``clk``      ``VDD``
+                           ``scan_head_out[6:0]``
+head 7          1          ``scan_head_in[7]``,         ``reg_clk``  ``VDD``
+                           ``scan_head_out[7]``
+=============== ========== ============================ ============ ===========
+
+Chain ``18*t + k`` of ``scan_tile_in`` and ``scan_tile_out`` is chain ``k``
+of tile ``t``. ``scan_enable`` and ``clk`` reach the tiles through no head
+logic.
+
+========== =============== ============= ==================================== =============
+Mode       ``scan_enable`` ``scan_mode`` Clocks                               Timed by
+========== =============== ============= ==================================== =============
+functional 0               0             ``clk`` 1.0 GHz, ``reg_clk`` 200 MHz ``func`` SDC
+shift      1               1             both at 100 MHz                      ``shift`` SDC
+capture    0               1                                                  no mode
+========== =============== ============= ==================================== =============
+
 Tie ``scan_mode`` to 1 for the whole of a test and use ``scan_enable`` to
-shift. The head then holds ``pwr_col_enable`` and the column's own enables on,
-so a scan load cannot switch the tile rail off. The 8 head chains and the
-144 tile chains are listed in the interface description.
+shift. ``scan_mode`` raises ``pwr_col_enable``, so the tile chains shift only
+once the regulator has raised ``pwr_col_good``. A scan load leaves every
+register, the sequencer's included, at an arbitrary value, so apply a cold
+reset before functional use.
+
+``make check-scan`` runs on the final netlists (R13). It traces every chain
+through the netlist and fails when a chain is cut, forks, shares a flip-flop,
+runs on the wrong clock, leaves the head or its own tile, ends on the first
+stage of a synchronizer or exceeds 400 flip-flops, or when a flip-flop is on
+no chain. It then simulates the column with eight tile netlists in Icarus
+Verilog, with both clocks in phase at 10 ns, and shifts an alternating load,
+zeros and ones through all 152 chains. Each output must reproduce its load
+after the traced length, and ``pwr_col_enable``, every clamp and force-zero
+enable, the tile clock gate's enable and each tile's ``scan_enable`` must
+not change. It passed on R13: "152 chains reproduce the alternating, zero
+and one loads after their lengths". The cell models have no delay.
+
+Known weaknesses and what was not run
+-------------------------------------
+
+* No UPF reader on this machine takes the UPF files, so ``make
+  check-handoff`` checks only their supplies and the names they create and
+  use (R14). The column's file names the RTL hierarchy (``u_head``,
+  ``u_head/u_column_control/clamp_enable``), which the flat hand-off netlist
+  spells with ``u_head.`` prefixes, so a tool that applies it to the netlist
+  needs that mapping.
+* In the ``shift`` mode OpenSTA leaves 4,060 tile and 15,141 column endpoints
+  unconstrained with the project's own constraints, on the final databases
+  and with the hand-off files, where sign-off's ``constrained`` check counts
+  none. The cause is not known (R14).
+* The timing views list the supply pins (``VDD``, ``VSS``, and ``VDD_COL``
+  for the column) as plain inputs without timing arcs. Leave them out of
+  your input delays (R14).
+* The four-state power-cycle simulation on the hand-off netlists (R14)
+  forces only the tiles' outputs and state unknown while the rail is off.
+  The 6,063 cells on ``VDD_COL`` outside the head (2,634 buffers, 2,480 hold
+  buffers and 949 tie cells) keep driving. It also has no delays, no
+  supplies, no scan modes and one seed, and nothing watches the force-zero
+  of the nets into tile 0.
+* ``make check-clock-arcs`` allows 8 ps between the timing view's clock-tree
+  arcs and flat timing, and the arcs read about 5 ps above flat timing where
+  the extreme register lies in a tile (R13).
+* The netlist scan simulation shifts only. It has no capture cycle with
+  ``scan_enable`` low, and capture is not timed.
+* Mutant survivors (R11): 6 and 29 invert the clock of one offset-line
+  entry in tiles 1 and 6, which no test at the ports can show outside tile 0
+  at the largest offset. 108 shortens the sequencer's minimum wait in
+  ``STOP``, which is equivalent at the ports while ``clk`` runs at its
+  specified rate and decides only when ``clk`` runs slower than about
+  600 MHz or stops. Survivor 7, the column clock gate's ``scan_mode`` term
+  stuck at 0, is now the bad input on which ``make check-scan`` is seen to
+  fail.
+* Hold at FF is thin. The tile reads +4.7 ps at sign-off (R10), and flat
+  timing of the R15 column reads +5.5 ps at worst and +7.2 ps from tile 0
+  into the head.
+* The hand-off set was built and checked on the R13 column (R14). The R15
+  column was timed flat and by sign-off's timing checks only, and has not
+  been through the whole sign-off or ``make check-handoff``.
+* ``make signoff`` as a whole has not been run in one piece from a clean
+  checkout. Its steps were run one by one (R11 to R14).
