@@ -234,7 +234,7 @@ pin (``-reference_pin``), and the timer launches inputs and captures outputs
 at its arrival. The tiles are hard macros in the column's own timing, so
 only the head's registers set the mean. That arrival needs the built tree
 and the parasitics, which your timer will not have with the abstract and
-the timing view, so the hand-off SDCs carry it as plain numbers: the
+the timing view, so the hand-off SDCs carry it as plain numbers. The
 reference's late arrival is added to the ``-max`` input delays and taken
 from the ``-max`` output delays, and its early arrival is used in the same
 way for ``-min``. The numbers depend on the corner, so read the hand-off SDC
@@ -293,13 +293,13 @@ the pin falls and ends two cycles after it rises.
 =================== ===========================================================================
 Reset               Effect
 =================== ===========================================================================
-Both together       cold start: every register is reset, ``pwr_col_enable`` is 0, and the
-                    sequencer starts in ``RAMP_DOWN``
-``rst_n`` alone     exchange reset: the clamps close and the tiles are held in reset with
+Both together       Cold start. Every register is reset, ``pwr_col_enable`` is 0, and the
+                    sequencer starts in ``RAMP_DOWN``.
+``rst_n`` alone     Exchange reset. The clamps close and the tiles are held in reset with
                     their clock running. A column that was on restarts when ``rst_n`` ends and
                     is live again about 60 cycles later, with the last written offset.
-``reg_rst_n`` alone register port reset: ``offset_refused`` and ``power_fault`` are cleared, and
-                    the sequencer, ``POWER_CONTROL`` and ``COLUMN_OFFSET`` keep their values
+``reg_rst_n`` alone Register port reset. ``offset_refused`` and ``power_fault`` are cleared, and
+                    the sequencer, ``POWER_CONTROL`` and ``COLUMN_OFFSET`` keep their values.
 =================== ===========================================================================
 
 Assert both together at power-on, with both clocks running, and hold them
