@@ -55,6 +55,16 @@ $(COLUMN)/final/xeq_column.odb: $(COLUMN)/keys/final.key
 $(COLUMN)/final/xeq_column.def $(COLUMN)/final/xeq_column.sources.toml: $(COLUMN)/final/xeq_column.odb
 	@test -f $@
 
+# Floorplan picture of the final column, with the bump map of the finish stage
+.PHONY: column-picture
+column-picture: $(COLUMN)/reports/floorplan.png
+
+$(COLUMN)/reports/floorplan.png: $(COLUMN)/final/xeq_column.def $(TILE)/views/xeq_tile.lef flow/column/picture.py
+	klayout -zz -r flow/column/picture.py -rd design=$< -rd lefs="$(KIT_LEFS) $(TILE)/views/xeq_tile.lef" \
+		-rd bumps=$(COLUMN)/reports/bumps.txt -rd out=$@ > $(COLUMN)/logs/picture.log 2>&1 \
+		|| { tail -n 1 $(COLUMN)/logs/picture.log; exit 1; }
+	@tail -n 1 $(COLUMN)/logs/picture.log
+
 # Stream the layout with the kit's cells and the tile's GDS
 # The technology file names its LEFs relative to the DEF's folder, where
 # KLayout looks for them.
