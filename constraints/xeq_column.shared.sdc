@@ -26,8 +26,14 @@ if {![info exists writing_views] || !$writing_views} {
 set_load 5 [all_outputs]
 
 # Flat timing of the whole column names the head's reference registers itself
-if {![info exists clk_reference]} { set clk_reference [at_mean_arrival clk] }
-if {![info exists reg_clk_reference]} { set reg_clk_reference [at_mean_arrival reg_clk] }
+# It sets flat_clk_reference and flat_reg_clk_reference before reading this file.
+if {[info exists flat_clk_reference]} {
+    set clk_reference $flat_clk_reference
+    set reg_clk_reference $flat_reg_clk_reference
+} else {
+    set clk_reference [at_mean_arrival clk]
+    set reg_clk_reference [at_mean_arrival reg_clk]
+}
 
 # Exchange spine
 set spine_inputs [get_ports {spine_down_data* spine_down_valid* spine_sync_done}]

@@ -100,7 +100,7 @@ if {$::clock_tree_built} {
             set off [expr {abs([lindex [dict values [dict get $rising $clock]] 0] - $mean)}]
             if {$best eq "" || $off < [lindex $best 0]} { set best [list $off $pin] }
         }
-        set ::${clock}_reference [list -clock $clock -reference_pin [lindex $best 1]]
+        set ::flat_${clock}_reference [list -clock $clock -reference_pin [lindex $best 1]]
         say [format "%s port budgets count from %s, %.1f ps, the mean of %d head registers" \
             $clock [get_full_name [lindex $best 1]] [expr {1e12 * $mean}] [dict size $head]]
     }
