@@ -77,7 +77,9 @@ $(HANDOFF)/xeq_column.%.sdc: $(COLUMN)/keys/handoff_sdc.key
 
 # Check the set as an integrator reads it: each SDC alone in OpenSTA with the netlist, Liberty and
 # SPEF of its corner, the abstract with the netlist and power intent in OpenROAD, the GDS in KLayout.
-# The check reads the set as it is and never builds it.
+# The check reads the set as it is and never builds it. The GDS part reads the
+# outline that the layout part writes, so the two run one after the other,
+# also under make -j.
 .PHONY: check-handoff check-handoff-layout check-handoff-gds check-handoff-sdc \
 	fault-handoff fault-handoff-upf fault-handoff-gds
 HANDOFF_SDC_CHECKS := $(foreach mode,$(TILE_MODES),$(CORNERS:%=xeq_tile:$(mode):%)) \
@@ -88,7 +90,8 @@ OUTLINE ?= $(CHECKS)/handoff/$(DESIGN).outline
 check-handoff:
 	@status=0; \
 	for design in xeq_tile xeq_column; do \
-		$(MAKE) --no-print-directory check-handoff-layout check-handoff-gds DESIGN=$$design || status=1; \
+		$(MAKE) --no-print-directory check-handoff-layout DESIGN=$$design || status=1; \
+		$(MAKE) --no-print-directory check-handoff-gds DESIGN=$$design || status=1; \
 	done; \
 	for check in $(HANDOFF_SDC_CHECKS); do \
 		IFS=: read design mode corner <<< "$$check"; \
