@@ -3,19 +3,19 @@ xeq_column,bench_down_gbps,1024
 xeq_column,bench_up_gbps,1024
 xeq_column,bench_workload_end_ns,3431.5
 xeq_column,bench_workload_start_ns,431.5
-xeq_column,cell_area_um2,2224.91
+xeq_column,cell_area_um2,2125.98
 xeq_column,core_area_um2,97362
 xeq_column,die_area_um2,98179.2
 xeq_column,excepted_endpoints,98
 xeq_column,exceptions,14
-xeq_column,hold_slack_ns,0.007069
+xeq_column,hold_slack_ns,0.0055
 xeq_column,max_delays_ns,1
 xeq_column,period_ns,1
-xeq_column,power_mw,163.327
-xeq_column,setup_slack_ns,0.068161
+xeq_column,power_mw,163.161
+xeq_column,setup_slack_ns,0.032323
 xeq_column,synth_cells,7763
 xeq_column,timed_endpoints,67080
-xeq_column,wire_length_um,207685
+xeq_column,wire_length_um,207626
 xeq_tile,bench_down_gbps,1024
 xeq_tile,bench_up_gbps,1024
 xeq_tile,bench_workload_end_ns,3431.5
