@@ -175,8 +175,9 @@ meet. Flat timing reads 8 fF on the net into tiles 6 and 7, and the views
 stage 18 fF (the column's wire and each tile's clock pin capacitance, which
 holds the tile's own wire). The insertion by register group (see
 `Clocks`_) is counted differently, and its ``BUFx4_ASAP7_75t_L`` driver adds
-about 8 ps. No record gives the arcs of the R15 column, whose head registers
-are clocked later than in R13.
+about 8 ps. On the column of R16 (the same database as R15) the arcs read 451.8 to
+503.0 ps at SS, 346.2 to 385.6 ps at TT and 286.7 to 319.0 ps at FF (rise),
+against flat timing's 446.9 to 497.8, 341.2 to 381.3 and 281.5 to 318.5 ps.
 
 Port timing
 -----------
@@ -480,8 +481,7 @@ Known weaknesses and what was not run
 * Hold at FF is thin. The tile reads +4.7 ps at sign-off (R10), and flat
   timing of the R15 column reads +5.5 ps at worst and +7.2 ps from tile 0
   into the head.
-* The hand-off set was built and checked on the R13 column (R14). The R15
-  column was timed flat and by sign-off's timing checks only, and has not
-  been through the whole sign-off or ``make check-handoff``.
-* ``make signoff`` as a whole has not been run in one piece from a clean
-  checkout. Its steps were run one by one (R11 to R14).
+* One clean ``make signoff`` (R16, commit 101ac9b) gave SIGNOFF PASS on
+  both levels, and every own check passed but ``make check-handoff``, which
+  failed on a race in its own make recipe. Fixed, it passed on the same
+  build. A whole clean run with the fix has not been made.

@@ -8,37 +8,43 @@ fixed arrival cycle for every source and destination. The tiles sit on a
 switched rail (`VDD_COL`), and the head (`VDD`) sequences its power, clamps
 its outputs and holds the configuration behind a register port.
 
-<img src="runs/r13_column_final.png" alt="Routed column" height="600">
+<img src="runs/r16_column_floorplan.png" alt="Column floorplan" height="600">
 
-The routed column of R13: the head at the top, eight tiles below, bumps on
-the 50 um grid over the whole die.
+The routed column of R16, drawn by `make column-picture`: the head (amber)
+at the top, the eight tiles (blue) from `u_tile_0` under the head down to
+`u_tile_7`, and the channels (white, their cells in grey) beside, between and
+below them. The clock trunk is red: its buffers are the squares in the
+channels, and its M5 to M7 wires run from the column clock gate (green, top
+left) down the column. The head's own branch is magenta. The rings are the
+16 um bump pads on the 50 um grid: brown on `VDD`, purple on `VDD_COL` and
+dark grey on `VSS`.
 
 ## Targets and results
 
-Figures of the tile come from commit 0f47746 (R10, built again unchanged in
-R11); those of the column from commit 9d10a9a (R13). Each names the run
-record under `runs/` that made it. No row is open, and `signoff/pending` is
-empty.
+Every figure comes from one `make signoff` in a clean clone of commit
+101ac9b (R16), which built both levels to GDS, wrote the hand-off set, ran
+`signoff run` on each level and passed every own check but one, whose make recipe raced and which passed
+when run again on the same build (see Status).
 
-| Target | Limit | Tile | Column | Run |
-|---|---|---|---|---|
-| Exchange clock at SS (0.63 V, 100 C) | 1.0 GHz, slack >= 0 | setup +57.4 ps, hold +28.2 ps | setup +68.2 ps, hold +27.0 ps; flat +0.2 ps (a spine input) | R10, R13 |
-| Hold at FF | >= 0 | +4.7 ps | +7.1 ps; flat +7.1 ps, head to tile 0 +33.2 ps, tile 3 to 4 +90.5 ps | R10, R13 |
-| Throughput, each direction | >= 1020 Gb/s | | 1024 Gb/s up, 1024 Gb/s down (bench) | R13 |
-| Down path, spine to farthest port, offset 0 | <= 12 cycles | | 11 cycles | R04 |
-| Clock insertion at SS | <= 595 ps | 207 ps (mean) | flat 413 to 422 ps at head registers, up to 495.8 ps at tile registers | R10, R13 |
-| Clock skew | 80 ps tile, 100 ps column | 31.0 ps | flat 82.9 ps across the column, 31.0 ps inside each tile | R10, R13 |
-| Static IR drop at the workload's power | 0.4% tile, 2.0% column | 0.33% | 0.94% VDD_COL, 1.64% VSS and 0.57% VDD | R10, R13 |
-| Clock pin slew at TT | <= 60 ps | 22.1 ps | 22.8 ps | R10, R13 |
-| Power on the workload | | 18.67 mW | 163.3 mW | R10, R13 |
-| SLVT share | <= 32% | 0.2% | 0.1% (head) | check-slvt, R13 |
-| Scan chains | <= 400 flops, one domain | 18 chains, <= 377 | 8 head chains; 152 in all, <= 377 | check-scan, R13 |
-| Tile utilization | about 52% | 52.6% | | R10 |
-| Cells | tile 27,000, head 10,000 | 16,855 synthesized, 31,111 routed | head 7,763 synthesized; 17,667 routed outside the tiles | R10, R13 |
-| Routing layers | tile M1 to M6, column up to M7 | M2 to M6 | M2 to M7, power on M8 and M9 | R10, R13 |
-| DRC, LVS | clean | 0, clean | 0, clean (tiles traced to their pins) | R10, R13 |
-| Mutants | signoff's bars | 96.7%, 90% control | 90%, 95% control | R10, R13 |
-| Coverage | 90% lines and branches | 100%, 100% | 98.5%, 98.2% | R10, R13 |
+| Target | Limit | Tile | Column |
+|---|---|---|---|
+| Exchange clock at SS (0.63 V, 100 C) | 1.0 GHz, slack >= 0 | setup +57.4 ps, hold +28.2 ps | setup +32.3 ps, hold +25.1 ps; flat the same |
+| Hold at FF | >= 0 | +4.7 ps | +5.5 ps; flat +5.5 ps, head to tile 0 +69.0 ps, tile 0 to head +7.2 ps, tile 3 to 4 +90.5 ps |
+| Throughput, each direction | >= 1020 Gb/s | | 1024 Gb/s up, 1024 Gb/s down (bench) |
+| Down path, spine to farthest port, offset 0 | <= 12 cycles | | 11 cycles (bench, R04) |
+| Clock insertion at SS | <= 595 ps | 169.6 to 210.8 ps (view) | flat 480.6 to 489.9 ps at head registers, 464.0 to 495.8 ps at tile registers |
+| Clock skew at SS | 80 ps tile, 100 ps column | 31.0 ps | flat 31.8 ps across the column, 31.0 ps inside each tile |
+| Static IR drop at the workload's power | 0.4% tile, 2.0% column | 0.33% | 0.94% VDD_COL, 1.64% VSS, 0.57% VDD |
+| Clock pin slew at TT | <= 60 ps | 22.1 ps | 22.5 ps |
+| Power on the workload | | 18.67 mW | 163.2 mW |
+| SLVT share | <= 32% | 0.2% | 0.2% (head) |
+| Scan chains | <= 400 flops, one domain | 18 chains, <= 377 | 8 head chains; 152 in all, <= 377 |
+| Die area (outline goal) | 9,500 um2 tile, 98,500 um2 column | 9,469.3 um2 | 98,179.2 um2 |
+| Cells | | 16,855 synthesized, 31,111 routed | head 7,763 synthesized, 16,696 placed outside the tiles |
+| Routing layers | tile M1 to M6, column up to M7 | M2 to M6 | M2 to M7, power on M8 and M9 |
+| DRC, LVS | clean | 0, clean | 0, clean (tiles traced to their pins) |
+| Mutants | signoff's bars | 96.7%, 90% control | 90%, 95% control |
+| Coverage | 90% lines and branches | 100%, 100% | 98.5%, 98.2% |
 
 ## Documents
 
@@ -84,65 +90,80 @@ CI.
 
 ## Status
 
-Figures of the tile come from commit 0f47746 (R10, built again unchanged
-from commit 1afd64a in R11); those of the column from commit 9d10a9a (R13).
-Both levels are **signed off**: the tile's whole `signoff run` gave SIGNOFF
-PASS with 27 checks on the R11 build, and the column's gave SIGNOFF PASS
-with 29 checks (R13). `runs/signoff.csv` holds the recorded figures of the
-tile's R10 run and the column's R13 run. The project's own checks pass on
-the final databases, and `signoff/pending` is empty.
+Both levels are **signed off**. One `make signoff` in a clean clone of
+commit 101ac9b took 86 minutes (R16): it gave SIGNOFF PASS on `xeq_tile`
+(27 checks, modes `func` and `shift`) and on `xeq_column` (29
+checks, modes `func`, `shift` and `coloff`), with the die-area goals. Every own
+check passed in that run but `make check-handoff`, which failed on a race in
+its own make recipe: under the run's `-j 3` its GDS part started before its
+layout part had written the outline that it reads. The hand-off set itself
+was whole. The recipe was fixed (commit 455794c), and `make check-handoff`
+then passed on the same build. A clean `make signoff` with the fix, in which
+every own check passes in one piece, has not been run yet, and is the one
+row of `signoff/pending` (a row of the project's own, which `signoff` does
+not read). `runs/signoff.csv` holds the figures recorded by R16.
+
+Release 1.0 is not declared yet: `signoff run --release` on both levels, at
+commit 8dc30b5 on the build of R16, had not finished when this was written.
 
 Closed:
 
-- RTL freeze at commit c1aa4c9: later RTL changes need a reason from a
-  report, a review or a failing test. The tile die is 148.61 x 63.72 um
-  (9,469 um2), which holds its routed cells at 52.6% with tap cells (52.3%
-  without, by the floorplan check). The column die is 165.89 x 591.84 um
-  (98,179 um2), with two 8.64 um side channels, 5.40 um between tiles and a
-  30.24 um head.
-- The tile: routed GDS, SIGNOFF PASS with 27 checks, setup +57.4 ps at SS,
-  hold +4.7 ps at FF, IR 0.33%, 18.67 mW (R10, R11).
-- The column: routed GDS with the tile merged in, SIGNOFF PASS with 29
-  checks, setup +68.2 ps at SS, hold +7.1 ps at FF, 163.3 mW (R13).
-- The column's power grid: a dense M8/M9 mesh and one 50 um bump grid, 15
-  source points under each pad. Sign-off reads 0.94% VDD_COL, 1.64% VSS and
-  0.57% VDD against 2.0%.
-- Flat timing across the hierarchy on the final netlists and extracted
-  parasitics, the scan shift of all 152 chains, the four-state power-cycle
-  and after-reset simulations, the SLVT share and the column's channel
-  widths, all passing on the final databases (R13). Each of these checks was
-  seen to fail on its own bad input (`make check-faults`, `tests/cases/`).
-- The testbench (twelve runs, written from the interface description), with
-  coverage and mutants above their bars at both levels (R13).
-- The column's hand-off views: LEF, Liberty at three corners (one session
-  each), SPEF and netlist (`make column-views`).
-- The hand-off set of both levels in `build/handoff/` (`make handoff`, 37
-  files), each file read in its tool by `make check-handoff`. Its SDCs,
-  one for each mode and corner, give sign-off's slack, and the power-cycle
+- RTL freeze at commit c1aa4c9. The tile die is 148.61 x 63.72 um
+  (9,469 um2), which holds its routed cells at 52.6% with tap cells. The
+  column die is 165.89 x 591.84 um (98,179 um2), with two 8.64 um side
+  channels, 5.40 um between tiles and a 30.24 um head. Both meet the outline
+  goals of RTL freeze.
+- The head's registers are clocked at the tiles' register latency (R15): the
+  tree stage delays the head's tree by the tile view's insertion, and skew
+  across the column fell from 82.9 ps to 31.8 ps at SS. Flat timing counts
+  the port budgets from the head's registers, as the column's sign-off does,
+  and both read the same worst slack.
+- The column Liberty's clock-tree arcs are written again from
+  `report_clock_latency`, since `write_timing_model` leaves a tile's own tree
+  out of an arc whose register is in a tile. `make check-clock-arcs` holds
+  them to flat timing at SS, TT and FF.
+- The hand-off set of both levels in `build/handoff/` (`make handoff`), each
+  file read in its tool by `make check-handoff`. The four-state power-cycle
   and after-reset simulations run on its netlists (R14).
+- Flat timing across the hierarchy, the scan shift of all 152 chains, the
+  power-cycle and after-reset simulations, the SLVT share, the column's
+  channel widths, the clock-tree arcs and the hand-off set, all passing on
+  the final databases of R16. Each of these checks was seen to fail on its
+  own bad input (`make check-faults`, `tests/cases/`).
+- The testbench (twelve runs, written from the interface description), with
+  coverage and mutants above their bars at both levels. Mutant 7 (the column
+  clock gate's `scan_mode` term stuck at 0) is caught by the netlist scan
+  simulation, and is its bad input `fault-scan-clock` (R16).
+- The specification gives the cells that this RTL has at `OFFSET_DEPTH` 14
+  and how the routed tile's 31,111 cells divide.
 
 Open, or known weaknesses:
 
-- The tile's fast-corner hold at sign-off is +4.7 ps, below the 6 ps once
-  kept for flat timing. Flat timing of the final column reads +7.1 ps of
-  hold at FF over every endpoint, so no open item remains. A hold ECO on the
-  routed tile gained nothing and stays out of the build (R11).
-- Flat setup at SS is only +0.2 ps, on a spine input into the head. Flat,
-  its port budget counts from the mean clock arrival of every register,
-  tile registers included. The column's own run counts from the head's
-  registers and reads +68.2 ps.
-- The `clk` clock-tree arcs of the column's Liberty read a minimum above the
-  maximum (397 ps against 292 ps at SS in R13), which is not explained yet.
-- Mutant survivors are answered in the R11 record: two inverted entry clocks
-  in tiles 1 and 6 that no port test can show, the column clock gate's
-  `scan_mode` term stuck at 0 (the netlist scan simulation was not run on
-  it), and a shortened `STOP` wait that is equivalent at the ports within
-  the specified clocks.
-- `make signoff` as a whole, from a clean checkout, has not been run in one
-  piece; its steps were run one by one on this machine (R11 to R14).
+- Hold at FF is thin at both levels: +4.7 ps in the tile and +5.5 ps at the
+  column (R16). The head's later clock took the tile 0 to head hold at FF
+  from +49.2 ps to +7.2 ps (R15). A hold ECO on the routed tile gained
+  nothing and stays out of the build (R11).
+- Mutant survivors 6 and 29 (an inverted entry clock in tiles 1 and 6) are
+  not visible at the ports, and survivor 108 (a shortened `STOP` wait) is
+  equivalent at the ports within the specified clocks (R11).
+- The netlist scan simulation shifts with `scan_enable` held at 1 and has no
+  capture cycle, so a fault that gates the tile clock only in capture would
+  pass it. No SDC mode times capture.
 - No UPF reader on this machine takes the UPF files, so `make
   check-handoff` checks only their supplies and the names they create and
-  use (R14).
+  use. The column's UPF names the RTL hierarchy (`u_head`), and the hand-off
+  netlist is flat (R14).
 - In the `shift` mode OpenSTA leaves 4,060 tile and 15,141 column endpoints
   unconstrained with the project's own constraints, where sign-off's
-  `constrained` check counts none. The cause is not known yet (R14).
+  `constrained` check counts none. The cause is not known (R14).
+- `write_timing_model` lists the supply pins as plain inputs in both
+  Liberty views (R14).
+- The clock-tree arcs read about 5 ps above flat timing where their
+  register is in a tile, because the two read the trunk-to-tile nets'
+  capacitance differently, and `make check-clock-arcs` allows 8 ps.
+- The power-cycle simulation does not force the 6,063 column cells on
+  `VDD_COL` outside the head unknown, and its cell models have no delays
+  (R14).
+- The flat timing script gives the head's reference to the constraints and
+  takes the clock drivers off for the clock-tree arcs through OpenSTA's own
+  commands (`sta::set_drive_cell_cmd`), which a later OpenSTA may change.
