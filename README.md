@@ -49,10 +49,12 @@ when run again on the same build (see Status).
 ## Documents
 
 - `doc/specification.rst`: the plan, with pipeline, floorplan, clocking and
-  power - `doc/interface.rst`: everything seen at the ports and registers -
-  `doc/integration.rst`: views, supplies, clocks and bring-up for chip
-  integration - `doc/design_review.rst`: the faults found in the plan and
-  what covers each - `runs/index.rst`: the runs and their records
+  power
+- `doc/interface.rst`: everything seen at the ports and registers
+- `doc/integration.rst`: the hand-off set, supplies, clocks, port budgets,
+  bring-up and scan for chip integration
+- `doc/design_review.rst`: the faults found in the plan and what covers each
+- `runs/index.rst`: the runs and their records
 
 ## Building
 
@@ -70,7 +72,9 @@ a fresh clone builds into a plain `build/` folder and starts empty.
 | `make tile-final`, `make column-final` | routed database, netlist and GDS of a level |
 | `make handoff` | both levels to GDS, and the hand-off set of both in `build/handoff/` (listed in `doc/integration.rst`) |
 | `make check-handoff` | each file of the hand-off set read in OpenSTA, OpenROAD or KLayout |
-| `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks |
+| `make check-clock-arcs` | the column Liberty's clock-tree arcs against flat timing at SS, TT and FF |
+| `make column-picture` | the floorplan picture of the final column |
+| `make signoff` | every level to GDS and the hand-off set, then `signoff run` on each and the project's own checks, side by side; verdicts in `build/signoff/steps` |
 | `make check-faults` | each own check on its bad input, passing only when the check fails |
 | `make ci` | what CI runs (below) |
 
