@@ -87,8 +87,8 @@ CI runs `.ci/run`, which calls `make ci`: `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the tile flow through
 placement with its floorplan and scan check (and that check's bad-input
 case), `signoff run --early` on the placed tile and the synthesized column,
-and the SLVT share and after-reset unknown checks. It took 15 minutes (918 s)
-here, in a clean clone of commit 0334d9a with an empty HOME. The full
+and the SLVT share and after-reset unknown checks. It took 15 minutes (928 s)
+here, in a clean clone of commit 53b13e7 with an empty HOME. The full
 sign-off of every level is `make signoff`, which takes hours and runs outside
 CI.
 
@@ -107,8 +107,12 @@ every own check passes in one piece, has not been run yet, and is the one
 row of `signoff/pending` (a row of the project's own, which `signoff` does
 not read). `runs/signoff.csv` holds the figures recorded by R16.
 
-Release 1.0 is not declared yet: `signoff run --release` on both levels, at
-commit 8dc30b5 on the build of R16, had not finished when this was written.
+**Release 1.0 is commit 8dc30b5, tagged `v1.0`.** At that commit, on the
+build of R16, `signoff run --release` gave SIGNOFF PASS on `xeq_tile` (28
+checks, the record included) and on `xeq_column` (30 checks), and `make -j 3
+check-handoff` passed. The one open item is the whole clean `make signoff`
+with the check-handoff fix, named above. CI passed in 928 s in a clean clone of
+commit 53b13e7 with an empty HOME.
 
 Closed:
 
