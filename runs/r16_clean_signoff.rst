@@ -116,3 +116,14 @@ mutant still survives there, and is answered by this case. The catch rests
 on the probe of the enable net alone: every chain still shifts without
 error, because the gate's test enable is held by ``scan_enable``, and the
 testbench has no capture cycle with ``scan_enable`` low.
+
+Release
+-------
+
+At commit 8dc30b5 (this run's ``runs/signoff.csv`` committed), on the same
+build, ``signoff run --release`` passed on both levels::
+
+    SIGNOFF PASS xeq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xeq_column: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+That commit is release 1.0, tagged ``v1.0``.
