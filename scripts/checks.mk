@@ -243,3 +243,16 @@ fault-channels:
 	CHECK_ODB=$(COLUMN_DB) CASE_ODB=$(FAULTS)/$@/xeq_column.odb $(OPENROAD) tests/cases/column_narrow_channel.tcl \
 		> $(FAULTS)/$@.case.log
 	$(call expect_failure,$@,check-channels COLUMN_DB=$(FAULTS)/$@/xeq_column.odb,channel between u_tile_2 and u_tile_3 .* at least)
+
+# Shift-mode endpoints that OpenSTA leaves unclocked behind the clock gates, with the gates as
+# written and freed (a study, not a check: it passes whatever it counts)
+.PHONY: shift-endpoints
+shift-endpoints: $(TILE)/final/xeq_tile.odb $(COLUMN)/final/xeq_column.odb $(TILE)/views/xeq_tile.slow.lib
+	@mkdir -p $(CHECKS)/shift
+	for free in 0 1; do \
+		DESIGN=xeq_tile OUT_DIR=$(TILE) REPORT_DIR=$(CHECKS)/shift GATES_FREE=$$free \
+			$(OPENROAD) scripts/shift_endpoints.tcl > $(CHECKS)/shift/xeq_tile.$$free.log || exit 1; \
+		DESIGN=xeq_column OUT_DIR=$(COLUMN) TILE_DIR=$(TILE) REPORT_DIR=$(CHECKS)/shift GATES_FREE=$$free \
+			$(OPENROAD) scripts/shift_endpoints.tcl > $(CHECKS)/shift/xeq_column.$$free.log || exit 1; \
+	done
+	@cat $(CHECKS)/shift/*.txt

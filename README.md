@@ -163,7 +163,11 @@ Open, or known weaknesses:
   netlist is flat (R14).
 - In the `shift` mode OpenSTA leaves 4,060 tile and 15,141 column endpoints
   unconstrained with the project's own constraints, where sign-off's
-  `constrained` check counts none. The cause is not known (R14).
+  `constrained` check counts none. They lie behind the clock gates, through
+  which OpenSTA passes no edge while the mode holds their test enable at 1.
+  With the gates freed it leaves none (R19). The flow repairs hold with
+  `scan_enable` free, where the gates pass the clock, so only a report in the
+  `shift` mode itself misses these paths in OpenSTA.
 - `write_timing_model` lists the supply pins as plain inputs in both
   Liberty views (R14).
 - The clock-tree arcs read about 5 ps above flat timing where their
