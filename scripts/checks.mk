@@ -2,7 +2,8 @@
 
 .PHONY: check-models check-scan check-powercycle check-reset-x check-slvt check-flat check-faults \
 	check-models-on fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-powercycle \
-	fault-reset-x fault-slvt fault-flat-setup fault-flat-hold fault-bumps check-clock-arcs fault-clock-arcs
+	fault-powercycle-rail fault-reset-x fault-slvt fault-flat-setup fault-flat-hold fault-bumps check-clock-arcs \
+	fault-clock-arcs
 
 # Databases or netlists to check, the placed ones unless given, for example
 # make check-scan COLUMN_DB=build/xeq_column/final/xeq_column.odb TILE_DB=build/xeq_tile/final/xeq_tile.odb
@@ -55,7 +56,10 @@ check-scan:
 power_netlist = $(if $(filter file,$(origin $1)),$(or $(wildcard $3),$($1)),$(if $(filter $2,$($1)),$3,$($1)))
 POWER_TILE := $(call power_netlist,TILE_DB,$(TILE)/final/xeq_tile.odb,$(HANDOFF)/xeq_tile.v)
 POWER_COLUMN := $(call power_netlist,COLUMN_DB,$(COLUMN)/final/xeq_column.odb,$(HANDOFF)/xeq_column.v)
-POWER_HANDOFF := $(filter $(HANDOFF)/%,$(POWER_TILE) $(POWER_COLUMN))
+# The supplies of the column's cells come from the netlist with supply pins beside the
+# column netlist, else from the hand-off set.
+COLUMN_PG ?= $(or $(wildcard $(POWER_COLUMN:.v=.pg.v)),$(HANDOFF)/xeq_column.pg.v)
+POWER_HANDOFF := $(filter $(HANDOFF)/%,$(POWER_TILE) $(POWER_COLUMN) $(COLUMN_PG))
 
 $(CHECKS)/power/power_cycle.vvp: FORCE $(POWER_HANDOFF)
 	@mkdir -p $(@D)
@@ -63,6 +67,8 @@ $(CHECKS)/power/power_cycle.vvp: FORCE $(POWER_HANDOFF)
 	tile=$$($(PYTHON) scripts/netlist.py $(POWER_TILE) $(NETLISTS)); \
 	$(PYTHON) scripts/cell_models.py --out $(MODELS) --json $(MODELS:.v=.json) $$column $$tile; \
 	$(PYTHON) scripts/tile_state.py --tile $$tile --cells $(MODELS:.v=.json) --out $(@D)/tile_state.vh; \
+	$(PYTHON) scripts/rail_cells.py --column $$column --supplies $(COLUMN_PG) --cells $(MODELS:.v=.json) \
+		--out $(@D)/rail_cells.vh || exit 1; \
 	echo "power cycle: compiling $$column with $$tile"; \
 	$(IVERILOG) -o $@ -s power_cycle_tb -I $(@D) $(MODELS) $$tile $$column tests/sim/power_cycle_tb.sv
 
@@ -169,7 +175,7 @@ GOOD_COLUMN = $$($(PYTHON) scripts/netlist.py $(COLUMN_DB) $(NETLISTS))
 GOOD_POWER_COLUMN = $$($(PYTHON) scripts/netlist.py $(POWER_COLUMN) $(NETLISTS))
 
 check-faults: check-models fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-powercycle \
-		fault-reset-x fault-slvt fault-flat-setup fault-flat-hold fault-bumps fault-channels fault-clock-arcs \
+		fault-powercycle-rail fault-reset-x fault-slvt fault-flat-setup fault-flat-hold fault-bumps fault-channels fault-clock-arcs \
 		fault-handoff
 	@echo "check faults: PASS, every check failed on its bad input"
 
@@ -194,16 +200,26 @@ fault-scan-clock:
 	$(PYTHON) tests/cases/unheld_tile_clock.py $(GOOD_COLUMN) $(FAULTS)/$@/xeq_column.v
 	$(call expect_failure,$@,check-scan CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,scan shift: error .*tile clock gate enable .* changed)
 
-# The power-cycle cases edit the netlist that the good run simulates
+# The power-cycle cases edit the netlist that the good run simulates, and its copy with supply pins
+power_case = $1 CHECKS=$(FAULTS)/$2 COLUMN_DB=$(FAULTS)/$2/xeq_column.v COLUMN_PG=$(FAULTS)/$2/xeq_column.pg.v
+
 fault-powercycle: $(POWER_HANDOFF)
 	@mkdir -p $(FAULTS)/$@
-	$(PYTHON) tests/cases/bypass_clamp.py $(GOOD_POWER_COLUMN) $(FAULTS)/$@/xeq_column.v
-	$(call expect_failure,$@,check-powercycle CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,spine_up_valid is unknown)
+	$(PYTHON) tests/cases/bypass_clamp.py $(GOOD_POWER_COLUMN) $(FAULTS)/$@/xeq_column.v --supplies $(COLUMN_PG)
+	$(call expect_failure,$@,$(call power_case,check-powercycle,$@),spine_up_valid is unknown)
+
+# A buffer on the tile rail after a clamp drives on while the rail is on, so only the rail's
+# unknown shows it
+fault-powercycle-rail: $(POWER_HANDOFF)
+	@mkdir -p $(FAULTS)/$@
+	$(PYTHON) tests/cases/rail_buffer_after_clamp.py $(GOOD_POWER_COLUMN) $(FAULTS)/$@/xeq_column.v \
+		--supplies $(COLUMN_PG)
+	$(call expect_failure,$@,$(call power_case,check-powercycle,$@),spine_up_valid is unknown)
 
 fault-reset-x: $(POWER_HANDOFF)
 	@mkdir -p $(FAULTS)/$@
-	$(PYTHON) tests/cases/open_ack_register.py $(GOOD_POWER_COLUMN) $(FAULTS)/$@/xeq_column.v
-	$(call expect_failure,$@,check-reset-x CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,reg_ack is unknown)
+	$(PYTHON) tests/cases/open_ack_register.py $(GOOD_POWER_COLUMN) $(FAULTS)/$@/xeq_column.v --supplies $(COLUMN_PG)
+	$(call expect_failure,$@,$(call power_case,check-reset-x,$@),reg_ack is unknown)
 
 fault-slvt:
 	@mkdir -p $(FAULTS)/$@

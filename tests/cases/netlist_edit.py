@@ -48,3 +48,11 @@ def write(source, target, text):
         shutil.copyfile(supplies, target[:-2] + ".supplies")
     print(f"wrote {target}")
 
+
+
+def write_supplies(target, text):
+    """Write the edited netlist with supply pins beside the edited netlist"""
+    path = target[:-2] + ".pg.v"
+    with open(path, "w") as handle:
+        handle.write(text)
+    print(f"wrote {path}")

@@ -99,6 +99,7 @@ module power_cycle_tb;
   );
 
   `include "tile_state.vh"
+  `include "rail_cells.vh"
 
   integer cycle = 0;
   integer reg_cycle = 0;
@@ -155,7 +156,9 @@ module power_cycle_tb;
       rail_off = 1;
       corrupt_tile_state;
       force_tile_outputs;
-      $display("power cycle: tile rail off at %0t ps, every tile output and register unknown", $time);
+      force_rail_cells;
+      $display("power cycle: tile rail off at %0t ps, every tile output and register and every column cell on the rail unknown",
+               $time);
       $fflush;
     end
   endtask
@@ -165,7 +168,8 @@ module power_cycle_tb;
       rail_off = 0;
       release_tile_outputs;
       restore_tile_state;
-      $display("power cycle: tile rail good at %0t ps, tile outputs released", $time);
+      release_rail_cells;
+      $display("power cycle: tile rail good at %0t ps, tile and rail cell outputs released", $time);
       $fflush;
     end
   endtask
@@ -444,8 +448,8 @@ module power_cycle_tb;
       head_last_unknown[index] = -1;
     end
     for (index = 0; index < TILES; index++) tile_last_unknown[index] = -1;
-    $display("power cycle: mode %0s, %0d tile state elements forced while the rail is off", mode,
-             TILE_STATE_ELEMENTS * TILES);
+    $display("power cycle: mode %0s, %0d tile state elements and %0d column cells on the rail forced while the rail is off",
+             mode, TILE_STATE_ELEMENTS * TILES, RAIL_CELLS);
 
     // Cold start: both resets together, the rail off
     power_down_tiles;
