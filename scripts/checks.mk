@@ -2,8 +2,8 @@
 
 .PHONY: check-models check-scan check-powercycle check-reset-x check-slvt check-flat check-faults \
 	check-models-on fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-powercycle \
-	fault-powercycle-rail fault-reset-x fault-slvt fault-flat-setup fault-flat-hold fault-bumps check-clock-arcs \
-	fault-clock-arcs
+	fault-powercycle-rail fault-powercycle-supply fault-reset-x fault-slvt fault-flat-setup fault-flat-hold \
+	fault-bumps check-clock-arcs fault-clock-arcs
 
 # Databases or netlists to check, the placed ones unless given, for example
 # make check-scan COLUMN_DB=build/xeq_column/final/xeq_column.odb TILE_DB=build/xeq_tile/final/xeq_tile.odb
@@ -175,7 +175,8 @@ GOOD_COLUMN = $$($(PYTHON) scripts/netlist.py $(COLUMN_DB) $(NETLISTS))
 GOOD_POWER_COLUMN = $$($(PYTHON) scripts/netlist.py $(POWER_COLUMN) $(NETLISTS))
 
 check-faults: check-models fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-powercycle \
-		fault-powercycle-rail fault-reset-x fault-slvt fault-flat-setup fault-flat-hold fault-bumps fault-channels fault-clock-arcs \
+		fault-powercycle-rail fault-powercycle-supply fault-reset-x fault-slvt fault-flat-setup fault-flat-hold \
+		fault-bumps fault-channels fault-clock-arcs \
 		fault-handoff
 	@echo "check faults: PASS, every check failed on its bad input"
 
@@ -215,6 +216,15 @@ fault-powercycle-rail: $(POWER_HANDOFF)
 	$(PYTHON) tests/cases/rail_buffer_after_clamp.py $(GOOD_POWER_COLUMN) $(FAULTS)/$@/xeq_column.v \
 		--supplies $(COLUMN_PG)
 	$(call expect_failure,$@,$(call power_case,check-powercycle,$@),spine_up_valid is unknown)
+
+# The same buffer with the supply netlist left as it was, which lacks it
+fault-powercycle-supply: $(POWER_HANDOFF)
+	@mkdir -p $(FAULTS)/$@
+	$(PYTHON) tests/cases/rail_buffer_after_clamp.py $(GOOD_POWER_COLUMN) $(FAULTS)/$@/xeq_column.v \
+		--supplies $(COLUMN_PG)
+	rm $(FAULTS)/$@/xeq_column.pg.v
+	$(call expect_failure,$@,check-powercycle CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v \
+		COLUMN_PG=$(COLUMN_PG),rail cells: FAIL. the supply of 1 cells cannot be read)
 
 fault-reset-x: $(POWER_HANDOFF)
 	@mkdir -p $(FAULTS)/$@
