@@ -460,11 +460,12 @@ Known weaknesses and what was not run
   for the column) as plain inputs without timing arcs. Leave them out of
   your input delays (R14).
 * The four-state power-cycle simulation on the hand-off netlists (R14)
-  forces only the tiles' outputs and state unknown while the rail is off.
-  The 6,063 cells on ``VDD_COL`` outside the head (2,634 buffers, 2,480 hold
-  buffers and 949 tie cells) keep driving. It also has no delays, no
-  supplies, no scan modes and one seed, and nothing watches the force-zero
-  of the nets into tile 0.
+  forces the tiles' outputs and state unknown while the rail is off, and
+  with them the outputs of every column cell on ``VDD_COL`` (R20). It reads
+  each cell's supply from the netlist with supply pins and finds 4,975 on
+  the R16 column (2,634 buffers, 1,392 hold buffers and 949 tie cells), none
+  of them in the head. It has no delays, reads no UPF, runs no scan mode and
+  one seed, and nothing watches the force-zero of the nets into tile 0.
 * ``make check-clock-arcs`` allows 8 ps between the timing view's clock-tree
   arcs and flat timing, and the arcs read about 5 ps above flat timing where
   the extreme register lies in a tile (R13).

@@ -169,9 +169,11 @@ Open, or known weaknesses:
 - The clock-tree arcs read about 5 ps above flat timing where their
   register is in a tile, because the two read the trunk-to-tile nets'
   capacitance differently, and `make check-clock-arcs` allows 8 ps.
-- The power-cycle simulation does not force the 6,063 column cells on
-  `VDD_COL` outside the head unknown, and its cell models have no delays
-  (R14).
+- The power-cycle simulation's cell models have no delays (R14). Since R20
+  it forces the column's own cells on `VDD_COL` (4,975 on the R16 column,
+  read from the netlist with supply pins) unknown along with the tiles, but
+  nothing watches the force-zero of the head-to-tile nets, and no UPF is
+  read.
 - The flat timing script gives the head's reference to the constraints and
   takes the clock drivers off for the clock-tree arcs through OpenSTA's own
   commands (`sta::set_drive_cell_cmd`), which a later OpenSTA may change.
