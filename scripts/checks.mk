@@ -56,10 +56,12 @@ check-scan:
 power_netlist = $(if $(filter file,$(origin $1)),$(or $(wildcard $3),$($1)),$(if $(filter $2,$($1)),$3,$($1)))
 POWER_TILE := $(call power_netlist,TILE_DB,$(TILE)/final/xeq_tile.odb,$(HANDOFF)/xeq_tile.v)
 POWER_COLUMN := $(call power_netlist,COLUMN_DB,$(COLUMN)/final/xeq_column.odb,$(HANDOFF)/xeq_column.v)
-# The supplies of the column's cells come from the netlist with supply pins beside the
-# column netlist, else from the hand-off set.
-COLUMN_PG ?= $(or $(wildcard $(POWER_COLUMN:.v=.pg.v)),$(HANDOFF)/xeq_column.pg.v)
-POWER_HANDOFF := $(filter $(HANDOFF)/%,$(POWER_TILE) $(POWER_COLUMN) $(COLUMN_PG))
+# The supplies of the column's cells come from the supply table written with the netlist of
+# a database, or else from the netlist with supply pins beside the column netlist or in the
+# hand-off set.
+COLUMN_SUPPLIES ?= $(if $(filter %.odb,$(POWER_COLUMN)),$(basename $(call netlist_of,$(POWER_COLUMN))).supplies,$\
+	$(or $(wildcard $(POWER_COLUMN:.v=.pg.v)),$(HANDOFF)/xeq_column.pg.v))
+POWER_HANDOFF := $(filter $(HANDOFF)/%,$(POWER_TILE) $(POWER_COLUMN) $(COLUMN_SUPPLIES))
 
 $(CHECKS)/power/power_cycle.vvp: FORCE $(POWER_HANDOFF)
 	@mkdir -p $(@D)
@@ -67,7 +69,7 @@ $(CHECKS)/power/power_cycle.vvp: FORCE $(POWER_HANDOFF)
 	tile=$$($(PYTHON) scripts/netlist.py $(POWER_TILE) $(NETLISTS)); \
 	$(PYTHON) scripts/cell_models.py --out $(MODELS) --json $(MODELS:.v=.json) $$column $$tile; \
 	$(PYTHON) scripts/tile_state.py --tile $$tile --cells $(MODELS:.v=.json) --out $(@D)/tile_state.vh; \
-	$(PYTHON) scripts/rail_cells.py --column $$column --supplies $(COLUMN_PG) --cells $(MODELS:.v=.json) \
+	$(PYTHON) scripts/rail_cells.py --column $$column --supplies $(COLUMN_SUPPLIES) --cells $(MODELS:.v=.json) \
 		--out $(@D)/rail_cells.vh || exit 1; \
 	echo "power cycle: compiling $$column with $$tile"; \
 	$(IVERILOG) -o $@ -s power_cycle_tb -I $(@D) $(MODELS) $$tile $$column tests/sim/power_cycle_tb.sv
@@ -201,12 +203,13 @@ fault-scan-clock:
 	$(PYTHON) tests/cases/unheld_tile_clock.py $(GOOD_COLUMN) $(FAULTS)/$@/xeq_column.v
 	$(call expect_failure,$@,check-scan CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,scan shift: error .*tile clock gate enable .* changed)
 
-# The power-cycle cases edit the netlist that the good run simulates, and its copy with supply pins
-power_case = $1 CHECKS=$(FAULTS)/$2 COLUMN_DB=$(FAULTS)/$2/xeq_column.v COLUMN_PG=$(FAULTS)/$2/xeq_column.pg.v
+# The power-cycle cases edit the netlist that the good run simulates, and its supplies
+case_supplies = $(FAULTS)/$1/xeq_column$(if $(filter %.supplies,$(COLUMN_SUPPLIES)),.supplies,.pg.v)
+power_case = $1 CHECKS=$(FAULTS)/$2 COLUMN_DB=$(FAULTS)/$2/xeq_column.v COLUMN_SUPPLIES=$(call case_supplies,$2)
 
 fault-powercycle: $(POWER_HANDOFF)
 	@mkdir -p $(FAULTS)/$@
-	$(PYTHON) tests/cases/bypass_clamp.py $(GOOD_POWER_COLUMN) $(FAULTS)/$@/xeq_column.v --supplies $(COLUMN_PG)
+	$(PYTHON) tests/cases/bypass_clamp.py $(GOOD_POWER_COLUMN) $(FAULTS)/$@/xeq_column.v --supplies $(COLUMN_SUPPLIES)
 	$(call expect_failure,$@,$(call power_case,check-powercycle,$@),spine_up_valid is unknown)
 
 # A buffer on the tile rail after a clamp drives on while the rail is on, so only the rail's
@@ -214,21 +217,21 @@ fault-powercycle: $(POWER_HANDOFF)
 fault-powercycle-rail: $(POWER_HANDOFF)
 	@mkdir -p $(FAULTS)/$@
 	$(PYTHON) tests/cases/rail_buffer_after_clamp.py $(GOOD_POWER_COLUMN) $(FAULTS)/$@/xeq_column.v \
-		--supplies $(COLUMN_PG)
+		--supplies $(COLUMN_SUPPLIES)
 	$(call expect_failure,$@,$(call power_case,check-powercycle,$@),spine_up_valid is unknown)
 
-# The same buffer with the supply netlist left as it was, which lacks it
+# The same buffer with the supplies left as they were, which lack it
 fault-powercycle-supply: $(POWER_HANDOFF)
 	@mkdir -p $(FAULTS)/$@
 	$(PYTHON) tests/cases/rail_buffer_after_clamp.py $(GOOD_POWER_COLUMN) $(FAULTS)/$@/xeq_column.v \
-		--supplies $(COLUMN_PG)
-	rm $(FAULTS)/$@/xeq_column.pg.v
+		--supplies $(COLUMN_SUPPLIES)
+	rm $(call case_supplies,$@)
 	$(call expect_failure,$@,check-powercycle CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v \
-		COLUMN_PG=$(COLUMN_PG),rail cells: FAIL. the supply of 1 cells cannot be read)
+		COLUMN_SUPPLIES=$(COLUMN_SUPPLIES),rail cells: FAIL. the supply of 1 cells cannot be read)
 
 fault-reset-x: $(POWER_HANDOFF)
 	@mkdir -p $(FAULTS)/$@
-	$(PYTHON) tests/cases/open_ack_register.py $(GOOD_POWER_COLUMN) $(FAULTS)/$@/xeq_column.v --supplies $(COLUMN_PG)
+	$(PYTHON) tests/cases/open_ack_register.py $(GOOD_POWER_COLUMN) $(FAULTS)/$@/xeq_column.v --supplies $(COLUMN_SUPPLIES)
 	$(call expect_failure,$@,$(call power_case,check-reset-x,$@),reg_ack is unknown)
 
 fault-slvt:

@@ -23,24 +23,36 @@ def group(cell, entry):
     return "other cells"
 
 
+def read_supplies(path):
+    """Master and power nets of each instance, from a netlist with supply pins or a supply table"""
+    if path.endswith(".supplies"):
+        table = netlist.read_supplies(path)
+        return {name: (entry["master"], [entry["power"]]) for name, entry in table.items()}
+    module = netlist.parse(path)["xeq_column"]
+    return {name: (cell, pins.get("VDD")) for name, (cell, pins) in module.instances.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--column", required=True, help="column netlist that is simulated")
-    parser.add_argument("--supplies", required=True, help="the same netlist with supply pins")
+    parser.add_argument("--supplies", required=True,
+                        help="the same netlist with supply pins, or the supply table of its database")
     parser.add_argument("--cells", required=True, help="cell table of the cell models")
     parser.add_argument("--out", required=True, help="include file to write")
     parser.add_argument("--rail", default="VDD_COL")
     parser.add_argument("--block", default="xeq_tile")
     args = parser.parse_args()
 
-    modules = {}
-    for role, path in (("netlist", args.column), ("supply netlist", args.supplies)):
-        print(f"{TOOL}: reading the {role} {path}", flush=True)
-        try:
-            modules[role] = netlist.parse(path)["xeq_column"]
-        except (KeyError, ValueError, OSError) as error:
-            netlist.die(TOOL, f"cannot read {path}: {error}")
-    column, powered = modules["netlist"], modules["supply netlist"]
+    print(f"{TOOL}: reading the netlist {args.column}", flush=True)
+    try:
+        column = netlist.parse(args.column)["xeq_column"]
+    except (KeyError, ValueError, OSError) as error:
+        netlist.die(TOOL, f"cannot read {args.column}: {error}")
+    print(f"{TOOL}: reading the supplies from {args.supplies}", flush=True)
+    try:
+        powered = read_supplies(args.supplies)
+    except (KeyError, ValueError, OSError) as error:
+        netlist.die(TOOL, f"cannot read {args.supplies}: {error}")
     cells = netlist.load_cells(args.cells)
 
     # Read the supply of every cell that drives a net
@@ -55,14 +67,14 @@ def main():
             netlist.die(TOOL, f"{cell} of {name} has no model")
         if not entry["outputs"]:
             continue
-        found = powered.instances.get(name)
+        found = powered.get(name)
         if found is None:
             problems.append(f"{name} ({cell}) is not in {args.supplies}")
             continue
         if found[0] != cell:
             problems.append(f"{name} is {cell} in the netlist but {found[0]} in {args.supplies}")
             continue
-        supply = found[1].get("VDD")
+        supply = found[1]
         if not supply or len(supply) != 1 or supply[0] not in SUPPLIES:
             problems.append(f"{name} ({cell}) has supply {supply}, not one of {', '.join(SUPPLIES)}")
             continue
@@ -71,7 +83,7 @@ def main():
             rail.append((name, cell, entry))
 
     # Hold the two netlists to the same driving cells
-    for name, (cell, pins) in sorted(powered.instances.items()):
+    for name, (cell, _) in sorted(powered.items()):
         if cell == args.block or name in column.instances:
             continue
         entry = cells.get(cell)

@@ -49,10 +49,15 @@ def write(source, target, text):
     print(f"wrote {target}")
 
 
-
-def write_supplies(target, text):
-    """Write the edited netlist with supply pins beside the edited netlist"""
-    path = target[:-2] + ".pg.v"
+def write_supplies(source, target, edit, added=()):
+    """Supplies of the edited netlist beside it, from a netlist with supply pins or a supply table"""
+    # Edit a netlist with supply pins alike, and give a table a line for each added instance
+    if source.endswith(".supplies"):
+        path = target[:-2] + ".supplies"
+        text = netlist.read_text(source) + "".join(f"{name} {master} {power}\n" for name, master, power in added)
+    else:
+        path = target[:-2] + ".pg.v"
+        text = edit(netlist.read_text(source), {name: f", .VDD({power}), .VSS(VSS)" for name, _, power in added})
     with open(path, "w") as handle:
         handle.write(text)
     print(f"wrote {path}")

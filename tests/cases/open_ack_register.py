@@ -10,7 +10,7 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--cells", default="build/checks/cells/asap7_cells.json")
-parser.add_argument("--supplies", help="the source netlist with supply pins, to edit alike")
+parser.add_argument("--supplies", help="the source netlist with supply pins or its supply table")
 args = parser.parse_args()
 
 column = netlist.parse(args.source)["xeq_column"]
@@ -22,7 +22,7 @@ if not register or graph.kind(register) != "flop":
     raise SystemExit(f"reg_ack is not driven by a register but by {register}")
 
 
-def edit(text):
+def edit(text, supplies={}):
     text = netlist_edit.rewire(text, register, column.escaped, "D", "ack_open")
     return netlist_edit.add_lines(text, "xeq_column", ["ack_open"])
 
@@ -30,4 +30,4 @@ def edit(text):
 print(f"opened the D pin of {register}")
 netlist_edit.write(args.source, args.target, edit(netlist.read_text(args.source)))
 if args.supplies:
-    netlist_edit.write_supplies(args.target, edit(netlist.read_text(args.supplies)))
+    netlist_edit.write_supplies(args.supplies, args.target, edit)
