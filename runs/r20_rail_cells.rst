@@ -3,23 +3,27 @@ R20 Column cells on the tile rail in the power-cycle simulation
 
 Until now the power-cycle testbench made only the tiles unpowered. The
 column's own cells on ``VDD_COL`` (the channel buffers of the processor and
-tile scan ports, their hold buffers, the clock trunk's repeaters and the tie
+tile scan ports, their hold buffers, the clock trunk's buffers and the tie
 cells on tile inputs) kept driving while the rail was off, so a tie cell or
 buffer on that rail that reached the head would not have shown.
 
 ``scripts/rail_cells.py`` now reads the supply of every driving cell outside
-the tiles from the column netlist with supply pins (``xeq_column.pg.v``, the
-net on each cell's ``VDD`` pin) and writes ``rail_cells.vh``, whose tasks
+the tiles (the net on its ``VDD`` pin) and writes ``rail_cells.vh``, whose tasks
 force every output of the cells on ``VDD_COL`` to X and release it. A
 flop, latch or clock gate on the rail would have its state forced as well,
 and there is none. The testbench runs these tasks together with the tiles'
 own, from the fall of ``pwr_col_enable`` until ``pwr_col_good`` rises after
 the next enable, and at the cold start. The script fails when a driving cell
-of the simulated netlist is missing from the supply netlist, has another
+of the simulated netlist is missing from the supplies, has another
 master there, or has a supply other than ``VDD`` or ``VDD_COL``, and when
-the supply netlist has a driving cell that the simulated one lacks. The
-supply netlist is ``COLUMN_PG``, by default the ``.pg.v`` file beside the
-column netlist, else ``build/handoff/xeq_column.pg.v``.
+the supplies name a driving cell that the simulated netlist lacks.
+
+The supplies are ``COLUMN_SUPPLIES``. For a netlist they default to the
+netlist with supply pins beside it (``xeq_column.pg.v``), else to
+``build/handoff/xeq_column.pg.v``. For a database they default to the supply
+table that ``scripts/netlist.py`` writes with its netlist. The R16 hand-off
+netlist with supply pins and the supply table written from the R15 build's
+final column, which R16 reproduced, give the same include.
 
 Cells on the rail
 -----------------
@@ -63,7 +67,7 @@ outputs. Those have no clamps, as the processors share ``VDD_COL``.
 Runs
 ----
 
-Both modes were run at commit fa02277 on the hand-off netlists of R16
+Both modes were run at commit 92ecb50 on the hand-off netlists of R16
 (``TILE_DB`` and ``COLUMN_DB`` set to that run's ``handoff/xeq_tile.v`` and
 ``handoff/xeq_column.v``, the supply netlist beside the latter), one after
 the other while a clean ``make signoff`` held about 8 threads of the
@@ -80,15 +84,15 @@ reading, cell models and compilation::
     power cycle: PASS, mode reset, no unknown at the head outputs, processor outputs known after the tile reset
 
 =============================== =================== ===================
-Figure                          commit ad63f20      commit fa02277
+Figure                          commit ad63f20      commit 92ecb50
 =============================== =================== ===================
 column cells forced unknown     0                   4,975
 clk cycles with the rail off    1,022               1,022 and 346
 last unknown head output, clk   edge 11             edge 11
 last unknown head output, reg   edge 2              edge 2
 tile 7 outputs last unknown     not run             edge 8 (limit 8)
-``check-powercycle``            PASS, 118 s         PASS, 119 s
-``check-reset-x``               not run             PASS, 54 s
+``check-powercycle``            PASS, 118 s         PASS, 111 s
+``check-reset-x``               not run             PASS, 56 s
 =============================== =================== ===================
 
 The first column is the testbench of commit ad63f20 on the same netlists,
@@ -122,13 +126,22 @@ as it was, and the check stops before compiling::
     rail cells: rail_channel_buffer (BUFx4_ASAP7_75t_L) is not in .../handoff/xeq_column.pg.v
     fault-powercycle-supply: PASS, the check failed: rail cells: FAIL, the supply of 1 cells cannot be read
 
-The two older cases now also write their edited supply netlist (the tie cell
+The two older cases now also write their edited supplies (the tie cell
 of ``bypass_clamp.py`` on ``VDD``), and both still failed as expected::
 
     fault-powercycle: PASS, the check failed: power cycle: error at 102000 ps: spine_up_valid is unknown, 102 edges after the reset
     fault-reset-x: PASS, the check failed: power cycle: error at 14000 ps: reg_ack is unknown, 3 edges after the reset
 
-Each case took under 2 minutes (``fault-powercycle-supply`` 9 s).
+All four cases ran at commit 92ecb50 on the R16 hand-off netlists:
+
+============================ ============================== ======
+Target                       Check fails on                 Time
+============================ ============================== ======
+``fault-powercycle``         ``spine_up_valid`` unknown     124 s
+``fault-powercycle-rail``    ``spine_up_valid`` unknown     140 s
+``fault-powercycle-supply``  supply of 1 cell not read      13 s
+``fault-reset-x``            ``reg_ack`` unknown            133 s
+============================ ============================== ======
 
 Not run or not covered
 ----------------------
@@ -140,7 +153,7 @@ Not run or not covered
   enable's fall, not from the regulator's actual decay.
 * Nothing watches the force-zero of the head-to-tile nets while the rail is
   off.
-* The supplies come from the netlist's supply pins. The UPF is not read, and
-  the tile netlist's own supply pins are not, as every tile is made unknown
-  as a whole.
+* The supplies come from the netlist's supply pins or the database's supply
+  table. The UPF is not read, and neither are the tile's own supplies, as
+  every tile is made unknown as a whole.
 * The scan modes and any seed but the default one are not simulated.
