@@ -26,4 +26,5 @@ R14   both          hand-off     +68.2    0     +7.1 FF  n/a      n/a   n/a     
 R15   xeq_column    timing       +32.3    0     +5.5 FF  0        0     n/a            0334d9a
 R16   both          clean run    +32.3    0     +5.5 FF  0        0     2,126 (head)   101ac9b
 R19   both          shift study  n/a      n/a   n/a      n/a      n/a   n/a            e97d2aa
+R20   both          power cycle  n/a      n/a   n/a      n/a      n/a   n/a            92ecb50
 ===== ============= ============ ======== ===== ======== ======== ===== ============== ============
