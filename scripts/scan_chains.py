@@ -61,6 +61,7 @@ def walk(graph, start, is_end, enter_block=None, limit=100000):
     """Flops of one chain from its input port net to its output port"""
     flops = []
     blocks = []
+    inversions = []
     inverted = False
     net = start
     for _ in range(limit):
@@ -73,12 +74,12 @@ def walk(graph, start, is_end, enter_block=None, limit=100000):
         instance, pin, polarity = stops[0]
         inverted ^= polarity
         if instance == "port":
-            return flops, blocks, inverted, pin
+            return flops, blocks, inverted, pin, inversions
         if graph.kind(instance) == "block":
             if enter_block is None:
                 raise ChainError(f"enters block {instance} at {pin}")
             length, block_inverted, exit_pin = enter_block(instance, pin)
-            blocks.append((instance, pin, exit_pin, length))
+            blocks.append((instance, pin, exit_pin, length, inverted))
             inverted ^= block_inverted
             net = graph.net(instance, exit_pin)
             if net is None:
@@ -86,6 +87,7 @@ def walk(graph, start, is_end, enter_block=None, limit=100000):
             continue
         flops.append(instance)
         inverted ^= True
+        inversions.append(inverted)
         net = graph.net(instance, "QN")
         if net is None:
             raise ChainError(f"{instance} has no QN net")
@@ -107,6 +109,55 @@ def clock_root(graph, instance, pin="CLK", limit=16):
             return f"{driver}/{driver_pin}"
         net = graph.net(driver, "CLK")
     return None
+
+
+def clock_path(graph, instance, pin="CLK", limit=16):
+    """Clock gates in front of a clock pin, nearest first, with the port or cell at the root"""
+    gates = []
+    net = graph.net(instance, pin)
+    inverted = False
+    for _ in range(limit):
+        if net is None:
+            return gates, None, inverted
+        driver, driver_pin, flipped = graph.source(net)
+        inverted ^= flipped
+        if driver == "":
+            return gates, driver_pin, inverted
+        if driver is None:
+            return gates, None, inverted
+        if graph.kind(driver) != "clock_gate":
+            return gates, f"{driver}/{driver_pin}", inverted
+        gates.append(driver)
+        net = graph.net(driver, "CLK")
+    return gates, None, inverted
+
+
+def evaluate(expression, values):
+    """Value of a Liberty expression of single pins"""
+    text = expression
+    for old, new in (("!", " not "), ("*", " and "), ("&", " and "), ("+", " or "), ("|", " or ")):
+        text = text.replace(old, new)
+    if "'" in text or "^" in text:
+        raise ValueError(f"cannot evaluate '{expression}'")
+    return bool(eval(text, {"__builtins__": {}}, values))
+
+
+def load_polarity(entry):
+    """1 when a scan flop's output shows its D inverted after a functional load, 0 when not, else None"""
+    if entry.get("clocked_on", "").strip() != "CLK" or "D" not in entry["inputs"] or len(entry["outputs"]) != 1:
+        return None
+    output = entry["outputs"][0]
+    found = set()
+    try:
+        for data in (False, True):
+            for scan_in in (False, True):
+                values = {pin: False for pin in entry["inputs"]}
+                values.update(D=data, SI=scan_in, SE=False)
+                values[entry["state"]] = evaluate(entry["next_state"], values)
+                found.add(evaluate(entry["function"][output], values) != data)
+    except (KeyError, ValueError, SyntaxError, NameError):
+        return None
+    return int(found.pop()) if len(found) == 1 else None
 
 
 def main():
@@ -141,10 +192,12 @@ def main():
 
     # Trace the tile's own chains
     tile_chains = {}
+    tile_members = {}
     tile_flops = set()
     for chain in range(TILE_CHAINS):
         try:
-            flops, _, inverted, end = walk(tile_graph, f"scan_in[{chain}]", lambda pin: pin.startswith("scan_out["))
+            flops, _, inverted, end, inversions = walk(tile_graph, f"scan_in[{chain}]",
+                                                       lambda pin: pin.startswith("scan_out["))
         except ChainError as error:
             fail(f"tile chain {chain} {error}")
             continue
@@ -158,6 +211,7 @@ def main():
             fail(f"tile chain {chain} shares {len(repeated)} flops with another chain")
         tile_flops.update(flops)
         tile_chains[f"scan_in[{chain}]"] = (len(flops), inverted, end)
+        tile_members[f"scan_in[{chain}]"] = list(zip(flops, inversions))
         say(f"tile chain {chain:2d}: {len(flops)} flops, {'inverting' if inverted else 'non-inverting'}, clock clk")
     unchained = [name for name in tile.instances
                  if tile_graph.kind(name) in ("flop", "latch") and name not in tile_flops]
@@ -172,11 +226,12 @@ def main():
 
     head_lengths = {}
     head_inverted = {}
+    members = {}
     head_flops = set()
     for chain in range(HEAD_CHAINS):
         try:
-            flops, _, inverted, end = walk(column_graph, f"scan_head_in[{chain}]",
-                                           lambda pin: pin.startswith("scan_head_out["))
+            flops, _, inverted, end, inversions = walk(column_graph, f"scan_head_in[{chain}]",
+                                                       lambda pin: pin.startswith("scan_head_out["))
         except ChainError as error:
             fail(f"head chain {chain} {error}")
             continue
@@ -197,6 +252,7 @@ def main():
         head_flops.update(flops)
         head_lengths[chain] = len(flops)
         head_inverted[chain] = inverted
+        members[chain] = [("", flop, inversion ^ inverted) for flop, inversion in zip(flops, inversions)]
         say(f"head chain {chain}: {len(flops)} flops, {'inverting' if inverted else 'non-inverting'}, "
             f"clock {expected}, {'VDD' if not outside else 'mixed supplies'}")
     unchained = [name for name in column.instances
@@ -215,8 +271,8 @@ def main():
     tile_inverted = {}
     for chain in range(TILES * TILE_CHAINS):
         try:
-            flops, blocks, inverted, end = walk(column_graph, f"scan_tile_in[{chain}]",
-                                                lambda pin: pin.startswith("scan_tile_out["), enter_tile)
+            flops, blocks, inverted, end, _ = walk(column_graph, f"scan_tile_in[{chain}]",
+                                                   lambda pin: pin.startswith("scan_tile_out["), enter_tile)
         except ChainError as error:
             fail(f"column chain {chain} {error}")
             continue
@@ -233,6 +289,8 @@ def main():
             fail(f"u_tile_{tile_index} is clocked from {root}")
         tile_lengths[chain] = sum(block[3] for block in blocks) + len(flops)
         tile_inverted[chain] = inverted
+        members[HEAD_CHAINS + chain] = [(block[0], flop, block[4] ^ inversion ^ inverted)
+                                        for block in blocks for flop, inversion in tile_members[block[1]]]
     say(f"column chains: {len(tile_lengths)} of {TILES * TILE_CHAINS} traced through their own tile")
 
     # Check the lengths
@@ -307,20 +365,108 @@ def main():
     for index in range(TILES):
         probes[f"u_tile_{index} scan_enable"] = column_graph.net(f"u_tile_{index}", "scan_enable")
 
-    # Write the testbench include
+    # Find the clock gates in front of every tile flop
+    tile_gates = []
+    tile_gate_of = {}
+    for flop in sorted(tile_flops):
+        gates, root, inverted = clock_path(tile_graph, flop)
+        if root != "clk" or inverted:
+            fail(f"tile flop {flop} is clocked from {'inverted ' if inverted else ''}{root}")
+        if len(gates) > 1:
+            fail(f"tile flop {flop} is behind {len(gates)} clock gates, {', '.join(gates)}")
+        if not gates:
+            tile_gate_of[flop] = -1
+            continue
+        if gates[0] not in tile_gates:
+            source, port, inverted = tile_graph.source(tile_graph.net(gates[0], "SE"))
+            if source != "" or port != "scan_enable" or inverted:
+                fail(f"offset-line clock gate {gates[0]} takes its test enable from {source}/{port}, not scan_enable")
+            tile_gates.append(gates[0])
+        tile_gate_of[flop] = tile_gates.index(gates[0])
+    say(f"capture: {len(tile_gates)} offset-line clock gates in the tile, in front of "
+        f"{sum(1 for index in tile_gate_of.values() if index >= 0)} of {len(tile_flops)} flops")
+
+    # Allow in the column only the tile clock gate, which scan mode holds enabled
+    tile_clock_gate = driver if driver and column_graph.kind(driver) == "clock_gate" else None
+    for index in range(TILES):
+        gates, root, inverted = clock_path(column_graph, f"u_tile_{index}", "clk")
+        if gates != [tile_clock_gate] or root != "clk" or inverted:
+            fail(f"u_tile_{index} clock passes {gates} from {root}, expected the tile clock gate alone")
+    behind = 0
+    for flop in sorted(head_flops):
+        gates, root, inverted = clock_path(column_graph, flop)
+        if inverted:
+            fail(f"head flop {flop} is clocked on the falling edge of {root}")
+        for gate in gates:
+            if gate != tile_clock_gate:
+                fail(f"head flop {flop} is behind clock gate {gate}, which is not the tile clock gate")
+        behind += tile_clock_gate in gates
+    say(f"capture: {behind} head flops behind the tile clock gate, which scan mode holds enabled")
+
+    # List the flops in chain order, with what each loads in capture
+    polarities = {}
+    for cell in sorted({graph.cell(flop) for graph, flops in ((tile_graph, tile_flops), (column_graph, head_flops))
+                        for flop in flops}):
+        polarities[cell] = load_polarity(cells[cell])
+        if polarities[cell] is None:
+            fail(f"cannot tell what scan flop {cell} loads from its D")
+    rows = []
+    for chain in range(HEAD_CHAINS + TILES * TILE_CHAINS):
+        if chain not in members:
+            fail(f"no flop list for chain {chain}")
+            continue
+        for position, (block, flop, out_inverted) in enumerate(members[chain]):
+            if block:
+                graph, tile_index = tile_graph, int(block.split("_")[-1])
+                path = f"dut.{netlist.render(block, column.escaped)}.{netlist.render(flop, tile.escaped)}"
+                gate = tile_gate_of.get(flop, -1)
+                gate = gate if gate < 0 else tile_index * len(tile_gates) + gate
+            else:
+                graph, gate = column_graph, -1
+                path = f"dut.{netlist.render(flop, column.escaped)}"
+            cell = graph.cell(flop)
+            rows.append((chain, position, gate, polarities.get(cell) or 0, int(out_inverted),
+                         f"{block}/{flop}" if block else flop, path, cells[cell]["outputs"][0]))
+    gate_paths = [f"dut.u_tile_{index}.{netlist.render(gate, tile.escaped)}"
+                  for index in range(TILES) for gate in tile_gates]
+    say(f"capture: {len(rows)} flops in chain order, {len(gate_paths)} clock gate enables")
+
+    # Write the flop table and the tasks that sample the flops and gates
     os.makedirs(args.out, exist_ok=True)
+    table = os.path.abspath(os.path.join(args.out, "scan_flops.txt"))
+    with open(table, "w") as handle:
+        for chain, position, gate, polarity, out_inverted, name, _, _ in rows:
+            handle.write(f"{chain} {position} {gate} {polarity} {out_inverted} {name}\n")
+    samples = os.path.join(args.out, "scan_flops.vh")
+    with open(samples, "w") as handle:
+        handle.write("// Data and state of every scan flop, and the enable of every offset-line clock gate\n")
+        handle.write("task read_flops;\n")
+        for index, row in enumerate(rows):
+            handle.write(f"  flop_d[{index}] = {row[6]}.D; flop_q[{index}] = {row[6]}.{row[7]};\n")
+        handle.write("endtask\ntask read_gates;\n")
+        for index, path in enumerate(gate_paths):
+            handle.write(f"  gate_enable[{index}] = {path}.ENA;\n")
+        handle.write("endtask\n")
+    say(f"wrote {table} and {samples}")
+
+    # Write the testbench include
     include = os.path.join(args.out, "scan_chains.vh")
     with open(include, "w") as handle:
-        handle.write("// Chains and held enables of the column netlist\n")
+        handle.write("// Chains, flops and held enables of the column netlist\n")
         for name, values in (("head_length", head_lengths), ("head_inverted", head_inverted),
                              ("tile_length", tile_lengths), ("tile_inverted", tile_inverted)):
             handle.write(f"function automatic integer {name}(input integer chain);\n  case (chain)\n")
             for chain, value in sorted(values.items()):
                 handle.write(f"    {chain}: {name} = {int(value)};\n")
             handle.write(f"    default: {name} = -1;\n  endcase\nendfunction\n")
+        handle.write(f"localparam integer FLOPS = {len(rows)};\n")
+        handle.write(f"localparam integer GATES = {len(gate_paths)};\n")
+        handle.write(f"localparam FLOP_TABLE = \"{table}\";\n")
         references = [f"dut.{netlist.render(net, column.escaped)}" for net in probes.values()]
         handle.write(f"localparam integer PROBES = {len(references)};\n")
         handle.write(f"wire [PROBES-1:0] probes = {{{', '.join(reversed(references))}}};\n")
+        followers = "".join("1" if name.endswith(" scan_enable") else "0" for name in reversed(list(probes)))
+        handle.write(f"localparam [PROBES-1:0] FOLLOWERS = {len(probes)}'b{followers};\n")
         handle.write("task show_probe(input integer index);\n  case (index)\n")
         for index, name in enumerate(probes):
             handle.write(f"    {index}: $write(\"{name}\");\n")

@@ -17,7 +17,7 @@ args = parser.parse_args()
 
 tile = netlist.parse(args.source)["xeq_tile"]
 graph = netlist.Graph(tile, netlist.load_cells(args.cells))
-flops, _, _, _ = scan_chains.walk(graph, f"scan_in[{args.chain}]", lambda pin: pin.startswith("scan_out["))
+flops = scan_chains.walk(graph, f"scan_in[{args.chain}]", lambda pin: pin.startswith("scan_out["))[0]
 victim = flops[args.position - 1]
 
 # Open the scan input of one flop, leaving it on an undriven wire

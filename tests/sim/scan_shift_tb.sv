@@ -1,4 +1,4 @@
-// Scan shift through every chain
+// Scan shift and capture through every chain
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
@@ -86,11 +86,45 @@ module scan_shift_tb;
   reg expected;
   reg actual;
 
-  // Input of a chain at a cycle: alternating, then zeros, then ones
+  // Flop table and capture samples
+  integer first_flop [0:CHAINS-1];
+  integer flop_gate [0:FLOPS-1];
+  reg flop_inverting [0:FLOPS-1];
+  reg flop_out_inverted [0:FLOPS-1];
+  reg [8*160-1:0] flop_name [0:FLOPS-1];
+  reg flop_d [0:FLOPS-1];
+  reg flop_q [0:FLOPS-1];
+  reg flop_expected [0:FLOPS-1];
+  reg flop_captured [0:FLOPS-1];
+  reg flop_loads [0:FLOPS-1];
+  reg gate_enable [0:(GATES > 0 ? GATES : 1)-1];
+  integer capture_errors = 0;
+  integer unload_errors [0:CHAINS-1];
+  integer loaded = 0;
+  integer held = 0;
+  integer changed = 0;
+  integer flop;
+  integer table_file;
+  integer table_chain;
+  integer table_position;
+  integer table_inverting;
+  integer table_out_inverted;
+  integer fields;
+
+  `include "scan_flops.vh"
+
+  // Input of a chain at a cycle: alternating, then zeros, ones and a hashed load
   function automatic reg pattern(input integer chain, input integer cycle);
+    reg [31:0] mixed;
     if (cycle < segment) pattern = (cycle + chain) % 2;
     else if (cycle < 2 * segment) pattern = 1'b0;
-    else pattern = 1'b1;
+    else if (cycle < 3 * segment) pattern = 1'b1;
+    else begin
+      mixed = chain * 32'h9e3779b1 ^ cycle * 32'h85ebca77;
+      mixed = (mixed ^ (mixed >> 15)) * 32'h2c1b3c6d;
+      mixed = mixed ^ (mixed >> 13);
+      pattern = mixed[7];
+    end
   endfunction
 
   function automatic reg chain_out(input integer chain);
@@ -104,10 +138,11 @@ module scan_shift_tb;
   endtask
 
   // Hold the enables that scan mode keeps at their powered values
+  // The tiles' scan enables follow the port in capture and are checked when settled instead.
   always @(probes) begin
-    if (armed && probes !== reference) begin
+    if (armed && (probes & ~FOLLOWERS) !== (reference & ~FOLLOWERS)) begin
       for (integer index = 0; index < PROBES; index++) begin
-        if (probes[index] !== reference[index] && probe_changes < 20) begin
+        if (!FOLLOWERS[index] && probes[index] !== reference[index] && probe_changes < 20) begin
           $write("scan shift: error at %0t ps: ", $time);
           show_probe(index);
           $display(" changed from %b to %b", reference[index], probes[index]);
@@ -117,6 +152,71 @@ module scan_shift_tb;
       reference = probes;
     end
   end
+
+  // Check the tiles' scan enables against the port
+  task check_followers;
+    for (integer index = 0; index < PROBES; index++) begin
+      if (FOLLOWERS[index] && probes[index] !== scan_enable) begin
+        $write("scan shift: error at %0t ps: ", $time);
+        show_probe(index);
+        $display(" is %b with scan_enable at %b", probes[index], scan_enable);
+        probe_changes++;
+      end
+    end
+  endtask
+
+  function automatic integer chain_of(input integer index);
+    integer owner;
+    owner = CHAINS - 1;
+    while (owner > 0 && first_flop[owner] > index) owner--;
+    chain_of = owner;
+  endfunction
+
+  task report_flop(input integer index);
+    integer owner;
+    owner = chain_of(index);
+    $write("scan capture: error: %0s (chain %0d position %0d", flop_name[index], owner, index - first_flop[owner]);
+    if (flop_gate[index] >= 0) $write(", clock gate enable %b", gate_enable[flop_gate[index]]);
+    $write(")");
+  endtask
+
+  // Read the flop table that the chain tracing wrote, in chain order
+  task read_table;
+    integer index;
+    integer rows;
+    index = 0;
+    rows = 0;
+    for (chain = 0; chain < CHAINS; chain++) begin
+      first_flop[chain] = index;
+      index = index + (traced[chain] > 0 ? traced[chain] : 0);
+    end
+    if (index != FLOPS) begin
+      $display("scan capture: error: the chains hold %0d flops and the flop table %0d", index, FLOPS);
+      failures++;
+    end
+    table_file = $fopen(FLOP_TABLE, "r");
+    if (table_file == 0) begin
+      $display("scan capture: error: cannot open the flop table %0s", FLOP_TABLE);
+      failures++;
+    end else begin
+      for (index = 0; index < FLOPS && rows == index; index++) begin
+        fields = $fscanf(table_file, "%d %d %d %d %d %s\n", table_chain, table_position, flop_gate[index],
+                         table_inverting, table_out_inverted, flop_name[index]);
+        if (fields != 6 || table_chain < 0 || table_chain >= CHAINS ||
+            first_flop[table_chain] + table_position != index || flop_gate[index] >= GATES) begin
+          $display("scan capture: error: line %0d of the flop table %0s does not follow the chains", index + 1,
+                   FLOP_TABLE);
+          failures++;
+        end else begin
+          flop_inverting[index] = table_inverting;
+          flop_out_inverted[index] = table_out_inverted;
+          rows++;
+        end
+      end
+      $fclose(table_file);
+    end
+    $display("scan capture: read %0d flops and %0d clock gates from %0s", rows, GATES, FLOP_TABLE);
+  endtask
 
   initial begin
     longest = 0;
@@ -133,9 +233,10 @@ module scan_shift_tb;
       if (traced[chain] > longest) longest = traced[chain];
     end
     segment = longest + 16;
-    cycles = 3 * segment + longest + 2;
+    cycles = 4 * segment;
     $display("scan shift: %0d chains, longest %0d flops, %0d shift cycles at 10 ns, %0d held probes",
              CHAINS, longest, cycles, PROBES);
+    read_table;
     $fflush;
 
     // Arm the probes once scan mode has settled
@@ -190,15 +291,89 @@ module scan_shift_tb;
       end
     end
 
+    // Capture with scan_enable at 0 for one rising edge
+    @(negedge clk);
+    scan_enable = 0;
+    #4.9;
+    check_followers;
+    read_flops;
+    read_gates;
+    $display("scan capture: sampled %0d flops and %0d clock gate enables at %0t ps, before the capture edge",
+             FLOPS, GATES, $time);
+    for (flop = 0; flop < FLOPS; flop++) begin
+      flop_loads[flop] = flop_gate[flop] < 0 ? 1'b1 : gate_enable[flop_gate[flop]];
+      flop_expected[flop] = flop_loads[flop] === 1'b1 ? flop_d[flop] ^ flop_inverting[flop] : flop_q[flop];
+      if (flop_loads[flop] === 1'b1) loaded++;
+      else held++;
+      if (^{flop_d[flop], flop_q[flop], flop_loads[flop]} === 1'bx) begin
+        if (capture_errors < 20) begin
+          report_flop(flop);
+          $display(" D %b, state %b before the capture edge", flop_d[flop], flop_q[flop]);
+        end
+        capture_errors++;
+      end
+      if (flop_expected[flop] !== flop_q[flop]) changed++;
+    end
+    @(posedge clk);
+    #1;
+    read_flops;
+    for (flop = 0; flop < FLOPS; flop++) begin
+      flop_captured[flop] = flop_q[flop];
+      if (flop_q[flop] !== flop_expected[flop] || ^flop_q[flop] === 1'bx) begin
+        if (capture_errors < 20) begin
+          report_flop(flop);
+          if (flop_loads[flop] === 1'b1)
+            $display(" holds %b after the capture edge, expected to load D (%b)", flop_q[flop], flop_expected[flop]);
+          else
+            $display(" is %b after the capture edge, expected to hold %b", flop_q[flop], flop_expected[flop]);
+        end
+        capture_errors++;
+      end
+    end
+    $display("scan capture: %0d flops checked after the capture edge, %0d to load D, %0d to hold, %0d changing, %0d errors",
+             FLOPS, loaded, held, changed, capture_errors);
+    $fflush;
+
+    // Shift out what was captured, last flop of each chain first
+    for (chain = 0; chain < CHAINS; chain++) unload_errors[chain] = 0;
+    for (cycle = 0; cycle < longest; cycle++) begin
+      @(negedge clk);
+      for (chain = 0; chain < CHAINS; chain++) begin
+        if (cycle < traced[chain]) begin
+          flop = first_flop[chain] + traced[chain] - 1 - cycle;
+          expected = flop_captured[flop] ^ flop_out_inverted[flop];
+          actual = chain_out(chain);
+          if (actual !== expected || ^actual === 1'bx) begin
+            if (unload_errors[chain] < 3) begin
+              report_chain(chain);
+              $display(": %b at unload cycle %0d, expected %b as captured by %0s", actual, cycle, expected,
+                       flop_name[flop]);
+            end
+            unload_errors[chain]++;
+          end
+        end
+        if (chain < HEAD_CHAINS) scan_head_in[chain] = 1'b0;
+        else scan_tile_in[chain - HEAD_CHAINS] = 1'b0;
+      end
+      if (cycle == 0) begin
+        scan_enable = 1;
+        #1 check_followers;
+      end
+      if ((cycle + 1) % 200 == 0) begin
+        $display("scan capture: unload cycle %0d of %0d", cycle + 1, longest);
+        $fflush;
+      end
+    end
+
     // Report each chain
     for (chain = 0; chain < CHAINS; chain++) begin
       if (measured[chain] != traced[chain]) errors[chain]++;
-      if (chain < HEAD_CHAINS || errors[chain] != 0) begin
+      if (chain < HEAD_CHAINS || errors[chain] != 0 || unload_errors[chain] != 0) begin
         report_chain(chain);
-        $display(": %0d flops by simulation, %0d traced, %0s, %0d errors", measured[chain], traced[chain],
-                 inverted[chain] ? "inverting" : "non-inverting", errors[chain]);
+        $display(": %0d flops by simulation, %0d traced, %0s, %0d errors, %0d unload errors", measured[chain],
+                 traced[chain], inverted[chain] ? "inverting" : "non-inverting", errors[chain], unload_errors[chain]);
       end
-      if (errors[chain] != 0) failures++;
+      if (errors[chain] != 0 || unload_errors[chain] != 0) failures++;
     end
     for (chain = 0; chain < 18; chain++) begin
       fewest = measured[HEAD_CHAINS + chain];
@@ -214,10 +389,16 @@ module scan_shift_tb;
       $display("scan shift: %0d changes of the held enables", probe_changes);
       failures++;
     end
+    if (capture_errors != 0) begin
+      $display("scan capture: %0d flops in error", capture_errors);
+      failures++;
+    end
     if (failures == 0)
-      $display("scan shift: PASS, %0d chains reproduce the alternating, zero and one loads after their lengths", CHAINS);
+      $display("scan shift: PASS, %0d chains reproduce the alternating, zero, one and hashed loads after their lengths, capture: %0d flops checked, %0d captured D, %0d held, %0d changed, all shifted out as captured",
+               CHAINS, FLOPS, loaded, held, changed);
     else
-      $display("scan shift: FAIL, %0d chains or probes in error", failures);
+      $display("scan shift: FAIL, %0d chains, probes or the capture in error, capture: %0d flops checked, %0d flops in error",
+               failures, FLOPS, capture_errors);
     $finish;
   end
 
