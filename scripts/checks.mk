@@ -1,8 +1,8 @@
 # Project checks and simulations
 
 .PHONY: check-models check-scan check-powercycle check-reset-x check-slvt check-flat check-faults \
-	check-models-on fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-powercycle \
-	fault-reset-x fault-slvt fault-flat-setup fault-flat-hold fault-bumps check-clock-arcs fault-clock-arcs
+	check-models-on fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-scan-capture \
+	fault-powercycle fault-reset-x fault-slvt fault-flat-setup fault-flat-hold fault-bumps check-clock-arcs fault-clock-arcs
 
 # Databases or netlists to check, the placed ones unless given, for example
 # make check-scan COLUMN_DB=build/xeq_column/final/xeq_column.odb TILE_DB=build/xeq_tile/final/xeq_tile.odb
@@ -37,7 +37,7 @@ check-models:
 	$(IVERILOG) -o $(MODELS:.v=.vvp) $(MODELS)
 	@echo "cell models: PASS, $(MODELS) compiles"
 
-# Scan shift through every chain
+# Scan shift and one capture through every chain
 check-scan:
 	@mkdir -p $(CHECKS)/scan
 	@$(netlists); \
@@ -168,8 +168,8 @@ GOOD_TILE = $$($(PYTHON) scripts/netlist.py $(TILE_DB) $(NETLISTS))
 GOOD_COLUMN = $$($(PYTHON) scripts/netlist.py $(COLUMN_DB) $(NETLISTS))
 GOOD_POWER_COLUMN = $$($(PYTHON) scripts/netlist.py $(POWER_COLUMN) $(NETLISTS))
 
-check-faults: check-models fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-powercycle \
-		fault-reset-x fault-slvt fault-flat-setup fault-flat-hold fault-bumps fault-channels fault-clock-arcs \
+check-faults: check-models fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-scan-capture \
+		fault-powercycle fault-reset-x fault-slvt fault-flat-setup fault-flat-hold fault-bumps fault-channels fault-clock-arcs \
 		fault-handoff
 	@echo "check faults: PASS, every check failed on its bad input"
 
@@ -193,6 +193,11 @@ fault-scan-clock:
 	@mkdir -p $(FAULTS)/$@
 	$(PYTHON) tests/cases/unheld_tile_clock.py $(GOOD_COLUMN) $(FAULTS)/$@/xeq_column.v
 	$(call expect_failure,$@,check-scan CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,scan shift: error .*tile clock gate enable .* changed)
+
+fault-scan-capture:
+	@mkdir -p $(FAULTS)/$@
+	$(PYTHON) tests/cases/scan_enable_tile_clock.py $(GOOD_COLUMN) $(FAULTS)/$@/xeq_column.v
+	$(call expect_failure,$@,check-scan CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,scan capture: error: u_tile_[0-7]/.* holds [01] after the capture edge)
 
 # The power-cycle cases edit the netlist that the good run simulates
 fault-powercycle: $(POWER_HANDOFF)
