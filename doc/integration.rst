@@ -437,11 +437,21 @@ runs on the wrong clock, leaves the head or its own tile, ends on the first
 stage of a synchronizer or exceeds 400 flip-flops, or when a flip-flop is on
 no chain. It then simulates the column with eight tile netlists in Icarus
 Verilog, with both clocks in phase at 10 ns, and shifts an alternating load,
-zeros and ones through all 152 chains. Each output must reproduce its load
-after the traced length, and ``pwr_col_enable``, every clamp and force-zero
-enable, the tile clock gate's enable and each tile's ``scan_enable`` must
-not change. It passed on R13: "152 chains reproduce the alternating, zero
-and one loads after their lengths". The cell models have no delay.
+zeros, ones and a hashed load through all 152 chains. Each output must
+reproduce its load after the traced length. ``pwr_col_enable``, every clamp
+and force-zero enable and the tile clock gate's enable must not change, and
+each tile's ``scan_enable`` must follow the port. It passed on R13: "152
+chains reproduce the alternating, zero and one loads after their lengths".
+The cell models have no delay.
+
+After the hashed load the check drops ``scan_enable`` for one rising edge of
+both clocks, with ``scan_mode`` held at 1, and then shifts the chains out
+(R18). A flip-flop behind no clock gate, or behind the tile clock gate that
+``scan_mode`` holds enabled, must load its D. A flip-flop behind an
+offset-line clock gate must load its D when the gate's enable is 1 before
+the edge, and hold otherwise. Every shifted-out bit must equal the value
+that its flip-flop captured. On R18, 44,778 of the 56,378 flip-flops loaded
+their D and 11,600 held.
 
 Known weaknesses and what was not run
 -------------------------------------
@@ -468,8 +478,10 @@ Known weaknesses and what was not run
 * ``make check-clock-arcs`` allows 8 ps between the timing view's clock-tree
   arcs and flat timing, and the arcs read about 5 ps above flat timing where
   the extreme register lies in a tile (R13).
-* The netlist scan simulation shifts only. It has no capture cycle with
-  ``scan_enable`` low, and capture is not timed.
+* The netlist scan simulation captures once, from one hashed load, at the
+  shift period and without delays. It reads each offset-line clock gate's
+  enable from the netlist, so it shows that the gates obey their enables but
+  not that the enables are right. Capture is not timed (R18).
 * Mutant survivors (R11): 6 and 29 invert the clock of one offset-line
   entry in tiles 1 and 6, which no test at the ports can show outside tile 0
   at the largest offset. 108 shortens the sequencer's minimum wait in

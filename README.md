@@ -154,9 +154,11 @@ Open, or known weaknesses:
 - Mutant survivors 6 and 29 (an inverted entry clock in tiles 1 and 6) are
   not visible at the ports, and survivor 108 (a shortened `STOP` wait) is
   equivalent at the ports within the specified clocks (R11).
-- The netlist scan simulation shifts with `scan_enable` held at 1 and has no
-  capture cycle, so a fault that gates the tile clock only in capture would
-  pass it. No SDC mode times capture.
+- The netlist scan simulation captures once, from one hashed load, at the
+  10 ns shift period and with delay-free cell models. It reads each
+  offset-line clock gate's enable from the netlist, so it shows that the
+  gates obey their enables but not that the enables are right (R18). No SDC
+  mode times capture.
 - No UPF reader on this machine takes the UPF files, so `make
   check-handoff` checks only their supplies and the names they create and
   use. The column's UPF names the RTL hierarchy (`u_head`), and the hand-off
