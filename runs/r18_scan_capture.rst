@@ -66,13 +66,25 @@ lengths"). The capture check fails it::
 
 The 21,230 are the tile flip-flops that the capture should have changed. The
 head's 1,082 such flip-flops loaded. The watch on the held enables also sees
-the gate's enable fall for the capture and rise after it. ``fault-scan-cut``,
-``fault-scan-held`` and ``fault-scan-clock`` still fail on their bad inputs.
+the gate's enable fall for the capture and rise after it.
+
+A second bad input, ``fault-scan-gate``
+(``tests/cases/tied_gate_test_enable.py``), ties the test enable of one
+offset-line clock gate in the tile high, so that the gate passes the clock in
+capture whatever its enable. The chain tracing fails it in 10 s, before any
+simulation::
+
+    scan chains: error: offset-line clock gate g_port[0].u_port.u_receive_line.g_entry[0].u_clock_gate.u_icg takes its test enable from gate_test_enable_tie_cell/H, not scan_enable
+
+The shift-only check passed it. ``fault-scan-cut``, ``fault-scan-held`` and
+``fault-scan-clock`` still fail on their bad inputs.
 
 Not checked: the capture runs once, from one load, at the 10 ns shift period
 with delay-free cell models, and no SDC mode times it. The offset-line gate
 enables and every D are read from the netlist, so the check shows that each
 flip-flop follows its clock gate and its D, not that the enable or the D
 logic is right. The inputs are held at 0 and both resets at 1 throughout.
-The comparison of the shifted-out bits with the captured state was not seen
-to fail on a bad input of its own.
+Two parts of the simulation were not seen to fail on a bad input of their
+own: a flip-flop that loads where it should hold (the tied test enable above
+stops at the tracing first), and the comparison of the shifted-out bits with
+the captured state.

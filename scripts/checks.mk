@@ -2,7 +2,8 @@
 
 .PHONY: check-models check-scan check-powercycle check-reset-x check-slvt check-flat check-faults \
 	check-models-on fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-scan-capture \
-	fault-powercycle fault-reset-x fault-slvt fault-flat-setup fault-flat-hold fault-bumps check-clock-arcs fault-clock-arcs
+	fault-scan-gate fault-powercycle fault-reset-x fault-slvt fault-flat-setup fault-flat-hold fault-bumps \
+	check-clock-arcs fault-clock-arcs
 
 # Databases or netlists to check, the placed ones unless given, for example
 # make check-scan COLUMN_DB=build/xeq_column/final/xeq_column.odb TILE_DB=build/xeq_tile/final/xeq_tile.odb
@@ -169,8 +170,8 @@ GOOD_COLUMN = $$($(PYTHON) scripts/netlist.py $(COLUMN_DB) $(NETLISTS))
 GOOD_POWER_COLUMN = $$($(PYTHON) scripts/netlist.py $(POWER_COLUMN) $(NETLISTS))
 
 check-faults: check-models fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-scan-capture \
-		fault-powercycle fault-reset-x fault-slvt fault-flat-setup fault-flat-hold fault-bumps fault-channels fault-clock-arcs \
-		fault-handoff
+		fault-scan-gate fault-powercycle fault-reset-x fault-slvt fault-flat-setup fault-flat-hold fault-bumps \
+		fault-channels fault-clock-arcs fault-handoff
 	@echo "check faults: PASS, every check failed on its bad input"
 
 fault-models:
@@ -198,6 +199,11 @@ fault-scan-capture:
 	@mkdir -p $(FAULTS)/$@
 	$(PYTHON) tests/cases/scan_enable_tile_clock.py $(GOOD_COLUMN) $(FAULTS)/$@/xeq_column.v
 	$(call expect_failure,$@,check-scan CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,scan capture: error: u_tile_[0-7]/.* holds [01] after the capture edge)
+
+fault-scan-gate:
+	@mkdir -p $(FAULTS)/$@
+	$(PYTHON) tests/cases/tied_gate_test_enable.py $(GOOD_TILE) $(FAULTS)/$@/xeq_tile.v
+	$(call expect_failure,$@,check-scan CHECKS=$(FAULTS)/$@ TILE_DB=$(FAULTS)/$@/xeq_tile.v,offset-line clock gate .* takes its test enable from .*/H. not scan_enable)
 
 # The power-cycle cases edit the netlist that the good run simulates
 fault-powercycle: $(POWER_HANDOFF)
