@@ -1,9 +1,9 @@
 # Project checks and simulations
 
 .PHONY: check-models check-scan check-powercycle check-reset-x check-slvt check-flat check-faults \
-	check-models-on fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-powercycle \
-	fault-powercycle-rail fault-powercycle-supply fault-reset-x fault-slvt fault-flat-setup fault-flat-hold \
-	fault-bumps check-clock-arcs fault-clock-arcs
+	check-models-on fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-scan-capture \
+	fault-scan-gate fault-powercycle fault-powercycle-rail fault-powercycle-supply fault-reset-x fault-slvt \
+	fault-flat-setup fault-flat-hold fault-bumps check-clock-arcs fault-clock-arcs
 
 # Databases or netlists to check, the placed ones unless given, for example
 # make check-scan COLUMN_DB=build/xeq_column/final/xeq_column.odb TILE_DB=build/xeq_tile/final/xeq_tile.odb
@@ -38,7 +38,7 @@ check-models:
 	$(IVERILOG) -o $(MODELS:.v=.vvp) $(MODELS)
 	@echo "cell models: PASS, $(MODELS) compiles"
 
-# Scan shift through every chain
+# Scan shift and one capture through every chain
 check-scan:
 	@mkdir -p $(CHECKS)/scan
 	@$(netlists); \
@@ -176,10 +176,9 @@ GOOD_TILE = $$($(PYTHON) scripts/netlist.py $(TILE_DB) $(NETLISTS))
 GOOD_COLUMN = $$($(PYTHON) scripts/netlist.py $(COLUMN_DB) $(NETLISTS))
 GOOD_POWER_COLUMN = $$($(PYTHON) scripts/netlist.py $(POWER_COLUMN) $(NETLISTS))
 
-check-faults: check-models fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-powercycle \
-		fault-powercycle-rail fault-powercycle-supply fault-reset-x fault-slvt fault-flat-setup fault-flat-hold \
-		fault-bumps fault-channels fault-clock-arcs \
-		fault-handoff
+check-faults: check-models fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-scan-capture \
+		fault-scan-gate fault-powercycle fault-powercycle-rail fault-powercycle-supply fault-reset-x fault-slvt \
+		fault-flat-setup fault-flat-hold fault-bumps fault-channels fault-clock-arcs fault-handoff
 	@echo "check faults: PASS, every check failed on its bad input"
 
 fault-models:
@@ -202,6 +201,16 @@ fault-scan-clock:
 	@mkdir -p $(FAULTS)/$@
 	$(PYTHON) tests/cases/unheld_tile_clock.py $(GOOD_COLUMN) $(FAULTS)/$@/xeq_column.v
 	$(call expect_failure,$@,check-scan CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,scan shift: error .*tile clock gate enable .* changed)
+
+fault-scan-capture:
+	@mkdir -p $(FAULTS)/$@
+	$(PYTHON) tests/cases/scan_enable_tile_clock.py $(GOOD_COLUMN) $(FAULTS)/$@/xeq_column.v
+	$(call expect_failure,$@,check-scan CHECKS=$(FAULTS)/$@ COLUMN_DB=$(FAULTS)/$@/xeq_column.v,scan capture: error: u_tile_[0-7]/.* holds [01] after the capture edge)
+
+fault-scan-gate:
+	@mkdir -p $(FAULTS)/$@
+	$(PYTHON) tests/cases/tied_gate_test_enable.py $(GOOD_TILE) $(FAULTS)/$@/xeq_tile.v
+	$(call expect_failure,$@,check-scan CHECKS=$(FAULTS)/$@ TILE_DB=$(FAULTS)/$@/xeq_tile.v,offset-line clock gate .* takes its test enable from .*/H. not scan_enable)
 
 # The power-cycle cases edit the netlist that the good run simulates, and its supplies
 case_supplies = $(FAULTS)/$1/xeq_column$(if $(filter %.supplies,$(COLUMN_SUPPLIES)),.supplies,.pg.v)
