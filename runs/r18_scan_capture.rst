@@ -87,4 +87,6 @@ logic is right. The inputs are held at 0 and both resets at 1 throughout.
 Two parts of the simulation were not seen to fail on a bad input of their
 own: a flip-flop that loads where it should hold (the tied test enable above
 stops at the tracing first), and the comparison of the shifted-out bits with
-the captured state.
+the captured state. An offset-line gate replaced by a buffer would pass,
+since its flip-flops would then be expected to load, and nothing holds the
+count of gates to the 182 of a tile.

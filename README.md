@@ -157,8 +157,11 @@ Open, or known weaknesses:
 - The netlist scan simulation captures once, from one hashed load, at the
   10 ns shift period and with delay-free cell models. It reads each
   offset-line clock gate's enable from the netlist, so it shows that the
-  gates obey their enables but not that the enables are right (R18). No SDC
-  mode times capture.
+  gates obey their enables but not that the enables are right (R18). An
+  offset-line gate replaced by a buffer would pass, as nothing counts the
+  gates. A flop that loads where it should hold, and a shift-out that
+  differs from the capture, were not seen to fail the check on a bad input
+  of their own. No SDC mode times capture.
 - No UPF reader on this machine takes the UPF files, so `make
   check-handoff` checks only their supplies and the names they create and
   use. The column's UPF names the RTL hierarchy (`u_head`), and the hand-off
