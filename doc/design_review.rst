@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 reading concrete cases through it step by step. A second reading added R13 to
 R16, and flat timing of the routed column added R17. Each row gives the failing case, its severity, the fix now in the design
-and the test or run that covers it. "Open" in the last column means that the
-test or run is not built yet. Such items are listed in ``signoff/pending``.
+and the test or run that covers it. A row whose test or run were not built
+yet would read "Open" in the last column and stand in ``signoff/pending``.
+None does.
 
 .. list-table::
    :header-rows: 1

@@ -25,6 +25,7 @@ R13   xeq_column    sign-off     +68.2    0     +7.1 FF  0        0     2,225 (h
 R14   both          hand-off     +68.2    0     +7.1 FF  n/a      n/a   n/a            6be79c7
 R15   xeq_column    timing       +32.3    0     +5.5 FF  0        0     n/a            0334d9a
 R16   both          clean run    +32.3    0     +5.5 FF  0        0     2,126 (head)   101ac9b
+R17   both          clean run    +32.3    0     +5.5 FF  0        0     2,126 (head)   ad63f20
 R18   both          scan capture n/a      n/a   n/a      n/a      n/a   n/a            dcb0fab
 R19   both          shift study  n/a      n/a   n/a      n/a      n/a   n/a            e97d2aa
 R20   both          power cycle  n/a      n/a   n/a      n/a      n/a   n/a            92ecb50

@@ -22,9 +22,9 @@ dark grey on `VSS`.
 ## Targets and results
 
 Every figure comes from one `make signoff` in a clean clone of commit
-101ac9b (R16), which built both levels to GDS, wrote the hand-off set, ran
-`signoff run` on each level and passed every own check but one, whose make recipe raced and which passed
-when run again on the same build (see Status).
+ad63f20 (R17), which built both levels to GDS, wrote the hand-off set, ran
+`signoff run` on each level and passed every own check. It repeated the
+build of R16 (commit 101ac9b) exactly, with the same databases and figures.
 
 | Target | Limit | Tile | Column |
 |---|---|---|---|
@@ -95,24 +95,21 @@ CI.
 ## Status
 
 Both levels are **signed off**. One `make signoff` in a clean clone of
-commit 101ac9b took 86 minutes (R16): it gave SIGNOFF PASS on `xeq_tile`
-(27 checks, modes `func` and `shift`) and on `xeq_column` (29
-checks, modes `func`, `shift` and `coloff`), with the die-area goals. Every own
-check passed in that run but `make check-handoff`, which failed on a race in
-its own make recipe: under the run's `-j 3` its GDS part started before its
-layout part had written the outline that it reads. The hand-off set itself
-was whole. The recipe was fixed (commit 455794c), and `make check-handoff`
-then passed on the same build. A clean `make signoff` with the fix, in which
-every own check passes in one piece, has not been run yet, and is the one
-row of `signoff/pending` (a row of the project's own, which `signoff` does
-not read). `runs/signoff.csv` holds the figures recorded by R16.
+commit ad63f20 took 98 minutes (R17): it gave SIGNOFF PASS on `xeq_tile`
+(27 checks, modes `func` and `shift`) and on `xeq_column` (29 checks, modes
+`func`, `shift` and `coloff`), with the die-area goals, and every own check
+passed in the same run. `signoff/pending` has no rows. `runs/signoff.csv`
+holds the figures recorded by R16, which R17 recorded again unchanged.
 
 **Release 1.0 is commit 8dc30b5, tagged `v1.0`.** At that commit, on the
 build of R16, `signoff run --release` gave SIGNOFF PASS on `xeq_tile` (28
-checks, the record included) and on `xeq_column` (30 checks), and `make -j 3
-check-handoff` passed. The one open item is the whole clean `make signoff`
-with the check-handoff fix, named above. CI passed in 928 s in a clean clone of
-commit 53b13e7 with an empty HOME.
+checks, the record included) and on `xeq_column` (30 checks). CI passed in
+928 s in a clean clone of commit 53b13e7 with an empty HOME.
+
+Since R17 the scan simulation has a capture cycle (R18) and the power-cycle
+simulation forces the column's own cells on `VDD_COL` unknown with the rail
+(R20). Both pass on the final databases of R16, and a clean `make signoff`
+with them has been started at commit d64303f.
 
 Closed:
 
