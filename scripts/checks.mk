@@ -91,12 +91,15 @@ TILE_SPEF ?= $(patsubst %.odb,%.spef,$(TILE_DB))
 COLUMN_SPEF ?= $(patsubst %.odb,%.spef,$(COLUMN_DB))
 FLAT_SDC ?= constraints/xeq_column.func.sdc
 
+# Take a lock first, since the fault cases run side by side under make -j and share the files.
 define estimate_spef
+	mkdir -p $(dir $2); \
+	( flock 9; \
 	if [ ! -f $2 ] || [ $1 -nt $2 ]; then \
 		echo "flat timing: estimating parasitics of $1"; \
 		CHECK_DB=$1 CHECK_SPEF=$2 TILE_VIEW=$(TILE)/views/xeq_tile.slow.lib \
 			$(OPENROAD) scripts/estimate_spef.tcl > $2.log || { tail -n 20 $2.log; exit 1; }; \
-	fi
+	fi ) 9> $2.lock || exit 1
 endef
 
 check-flat:
