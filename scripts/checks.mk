@@ -58,9 +58,10 @@ POWER_TILE := $(call power_netlist,TILE_DB,$(TILE)/final/xeq_tile.odb,$(HANDOFF)
 POWER_COLUMN := $(call power_netlist,COLUMN_DB,$(COLUMN)/final/xeq_column.odb,$(HANDOFF)/xeq_column.v)
 # The supplies of the column's cells come from the supply table written with the netlist of
 # a database, or else from the netlist with supply pins beside the column netlist or in the
-# hand-off set.
+# hand-off set. A synthesized column has no cells in the channels, and none on the rail.
 COLUMN_SUPPLIES ?= $(if $(filter %.odb,$(POWER_COLUMN)),$(basename $(call netlist_of,$(POWER_COLUMN))).supplies,$\
-	$(or $(wildcard $(POWER_COLUMN:.v=.pg.v)),$(HANDOFF)/xeq_column.pg.v))
+	$(if $(filter $(COLUMN)/synth/%,$(POWER_COLUMN)),synthesized,$\
+	$(or $(wildcard $(POWER_COLUMN:.v=.pg.v)),$(HANDOFF)/xeq_column.pg.v)))
 POWER_HANDOFF := $(filter $(HANDOFF)/%,$(POWER_TILE) $(POWER_COLUMN) $(COLUMN_SUPPLIES))
 
 $(CHECKS)/power/power_cycle.vvp: FORCE $(POWER_HANDOFF)

@@ -36,7 +36,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--column", required=True, help="column netlist that is simulated")
     parser.add_argument("--supplies", required=True,
-                        help="the same netlist with supply pins, or the supply table of its database")
+                        help="the same netlist with supply pins, the supply table of its database, "
+                        "or 'synthesized'")
     parser.add_argument("--cells", required=True, help="cell table of the cell models")
     parser.add_argument("--out", required=True, help="include file to write")
     parser.add_argument("--rail", default="VDD_COL")
@@ -48,12 +49,19 @@ def main():
         column = netlist.parse(args.column)["xeq_column"]
     except (KeyError, ValueError, OSError) as error:
         netlist.die(TOOL, f"cannot read {args.column}: {error}")
-    print(f"{TOOL}: reading the supplies from {args.supplies}", flush=True)
-    try:
-        powered = read_supplies(args.supplies)
-    except (KeyError, ValueError, OSError) as error:
-        netlist.die(TOOL, f"cannot read {args.supplies}: {error}")
     cells = netlist.load_cells(args.cells)
+
+    # Take every cell of a synthesized column as the head's, since only layout puts cells in the
+    # channels between the tiles
+    if args.supplies == "synthesized":
+        print(f"{TOOL}: synthesized netlist, no cell outside the tiles is on {args.rail}", flush=True)
+        powered = {name: (cell, ["VDD"]) for name, (cell, _) in column.instances.items() if cell != args.block}
+    else:
+        print(f"{TOOL}: reading the supplies from {args.supplies}", flush=True)
+        try:
+            powered = read_supplies(args.supplies)
+        except (KeyError, ValueError, OSError) as error:
+            netlist.die(TOOL, f"cannot read {args.supplies}: {error}")
 
     # Read the supply of every cell that drives a net
     problems = []
