@@ -87,9 +87,9 @@ CI runs `.ci/run`, which calls `make ci`: `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the tile flow through
 placement with its floorplan and scan check (and that check's bad-input
 case), `signoff run --early` on the placed tile and the synthesized column,
-and the SLVT share and after-reset unknown checks. It took 15 minutes (928 s)
-here, in a clean clone of commit 53b13e7 with an empty HOME. The full
-sign-off of every level is `make signoff`, which takes hours and runs outside
+and the SLVT share and after-reset unknown checks. It took 13 minutes (801 s)
+here, in a clean clone of commit 3a923d2 with an empty HOME. The full
+sign-off of every level is `make signoff`, which takes about 100 minutes and runs outside
 CI.
 
 ## Status
@@ -98,13 +98,13 @@ Both levels are **signed off**. One `make signoff` in a clean clone of
 commit ad63f20 took 98 minutes (R17): it gave SIGNOFF PASS on `xeq_tile`
 (27 checks, modes `func` and `shift`) and on `xeq_column` (29 checks, modes
 `func`, `shift` and `coloff`), with the die-area goals, and every own check
-passed in the same run. `signoff/pending` has no rows. `runs/signoff.csv`
+passed in the same run. No item is pending, so there is no `signoff/pending`. `runs/signoff.csv`
 holds the figures recorded by R16, which R17 recorded again unchanged.
 
 **Release 1.0 is commit 8dc30b5, tagged `v1.0`.** At that commit, on the
 build of R16, `signoff run --release` gave SIGNOFF PASS on `xeq_tile` (28
 checks, the record included) and on `xeq_column` (30 checks). CI passed in
-928 s in a clean clone of commit 53b13e7 with an empty HOME.
+801 s in a clean clone of commit 3a923d2 with an empty HOME.
 
 Since R17 the scan simulation has a capture cycle (R18) and the power-cycle
 simulation forces the column's own cells on `VDD_COL` unknown with the rail
