@@ -469,9 +469,9 @@ Known weaknesses and what was not run
   is held at 1, and the mode holds ``scan_enable`` at 1. The tile's 4,060
   are the scan inputs that the 4,060 registers behind its 182 offset-line
   clock gates drive, so data launched there has no clock (3,864 of these
-  inputs lie behind the gates too, and 196 follow a gated run of a chain). The column's 15,141 are
-  the tiles' data inputs and the outputs that the tiles drive, all behind the
-  column clock gate. With each gate's ``SE`` at 0 and ``scan_mode`` free,
+  inputs lie behind the gates too, and 196 follow a gated run of a chain).
+  The column's 15,141 are the tiles' data inputs and the outputs that the
+  tiles drive, all behind the column clock gate. With each gate's ``SE`` at 0 and ``scan_mode`` free,
   OpenSTA leaves none at either level (R19, ``make shift-endpoints``). If
   your timer behaves the same, time shift through these registers in a
   tool that passes the edge, or with the gates' test enables set to 0.
