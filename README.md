@@ -22,9 +22,10 @@ dark grey on `VSS`.
 ## Targets and results
 
 Every figure comes from one `make signoff` in a clean clone of commit
-ad63f20 (R17), which built both levels to GDS, wrote the hand-off set, ran
+d64303f (R21), which built both levels to GDS, wrote the hand-off set, ran
 `signoff run` on each level and passed every own check. It repeated the
-build of R16 (commit 101ac9b) exactly, with the same databases and figures.
+build of R16 (commit 101ac9b) and R17 (commit ad63f20) exactly, with the same
+databases and figures.
 
 | Target | Limit | Tile | Column |
 |---|---|---|---|
@@ -95,21 +96,19 @@ CI.
 ## Status
 
 Both levels are **signed off**. One `make signoff` in a clean clone of
-commit ad63f20 took 98 minutes (R17): it gave SIGNOFF PASS on `xeq_tile`
+commit d64303f took 99 minutes (R21): it gave SIGNOFF PASS on `xeq_tile`
 (27 checks, modes `func` and `shift`) and on `xeq_column` (29 checks, modes
 `func`, `shift` and `coloff`), with the die-area goals, and every own check
-passed in the same run. No item is pending, so there is no `signoff/pending`. `runs/signoff.csv`
-holds the figures recorded by R16, which R17 recorded again unchanged.
+passed in the same run, the scan capture cycle (R18) and the rail cells of
+the power-cycle simulation (R20) among them. R17 at commit ad63f20, before
+those two, had passed in the same way. No item is pending, so there is no
+`signoff/pending`. `runs/signoff.csv` holds the figures recorded by R16,
+which R17 and R21 recorded again unchanged.
 
 **Release 1.0 is commit 8dc30b5, tagged `v1.0`.** At that commit, on the
 build of R16, `signoff run --release` gave SIGNOFF PASS on `xeq_tile` (28
 checks, the record included) and on `xeq_column` (30 checks). CI passed in
 801 s in a clean clone of commit 3a923d2 with an empty HOME.
-
-Since R17 the scan simulation has a capture cycle (R18) and the power-cycle
-simulation forces the column's own cells on `VDD_COL` unknown with the rail
-(R20). Both pass on the final databases of R16, and a clean `make signoff`
-with them has been started at commit d64303f.
 
 Closed:
 
@@ -130,11 +129,20 @@ Closed:
 - The hand-off set of both levels in `build/handoff/` (`make handoff`), each
   file read in its tool by `make check-handoff`. The four-state power-cycle
   and after-reset simulations run on its netlists (R14).
-- Flat timing across the hierarchy, the scan shift of all 152 chains, the
-  power-cycle and after-reset simulations, the SLVT share, the column's
-  channel widths, the clock-tree arcs and the hand-off set, all passing on
-  the final databases of R16. Each of these checks was seen to fail on its
-  own bad input (`make check-faults`, `tests/cases/`).
+- Flat timing across the hierarchy, the scan shift and capture of all 152
+  chains, the power-cycle and after-reset simulations, the SLVT share, the
+  column's channel widths, the clock-tree arcs and the hand-off set, all
+  passing on the final databases of R21. Each of these checks was seen to
+  fail on its own bad input (`make check-faults`, `tests/cases/`).
+- The netlist scan simulation captures once with `scan_enable` low, and
+  every scan flop must load its D or, behind an offset-line clock gate whose
+  enable is 0, hold (R18). A tile clock gate enabled by `scan_enable` fails
+  it (`fault-scan-capture`).
+- The power-cycle simulation forces the 4,975 column cells on `VDD_COL`
+  outside the tiles unknown with the rail, and a buffer on the rail after a
+  clamp fails it (R20, `fault-powercycle-rail`).
+- The shift-mode endpoints that OpenSTA leaves unconstrained are explained:
+  they lie behind clock gates whose test enable the mode holds at 1 (R19).
 - The testbench (twelve runs, written from the interface description), with
   coverage and mutants above their bars at both levels. Mutant 7 (the column
   clock gate's `scan_mode` term stuck at 0) is caught by the netlist scan
