@@ -51,3 +51,14 @@ placed parasitics at once, which no run had shown. The estimate now takes a
 lock (commit ccae3d2, after this run). With the estimates removed, the two
 cases run side by side at commit 3a923d2 on the build of R17 estimated once
 and passed.
+
+Release
+-------
+
+At commit b838a7b, which records this run, on the same build,
+``signoff run --release`` passed on both levels::
+
+    SIGNOFF PASS xeq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xeq_column: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+That commit is release 1.1, tagged ``v1.1``.

@@ -105,10 +105,13 @@ those two, had passed in the same way. No item is pending, so there is no
 `signoff/pending`. `runs/signoff.csv` holds the figures recorded by R16,
 which R17 and R21 recorded again unchanged.
 
-**Release 1.0 is commit 8dc30b5, tagged `v1.0`.** At that commit, on the
-build of R16, `signoff run --release` gave SIGNOFF PASS on `xeq_tile` (28
-checks, the record included) and on `xeq_column` (30 checks). CI passed in
-801 s in a clean clone of commit 3a923d2 with an empty HOME.
+**Release 1.1 is commit b838a7b, tagged `v1.1`.** At that commit, on the
+build of R21, `signoff run --release` gave SIGNOFF PASS on `xeq_tile` (28
+checks, the record included) and on `xeq_column` (30 checks). Its design,
+layout and hand-off set are those of release 1.0 (commit 8dc30b5, tagged
+`v1.0`), and it adds the scan capture cycle, the rail cells of the
+power-cycle simulation and their bad inputs. CI passed in 801 s in a clean
+clone of commit 3a923d2 with an empty HOME.
 
 Closed:
 
