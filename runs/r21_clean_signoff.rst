@@ -33,7 +33,10 @@ the power-cycle simulation (R20), and their bad inputs ``fault-scan-capture``,
 
 The final databases of both levels and the hand-off netlists and views hash
 the same as R17's and R16's, and ``runs/signoff.csv`` was recorded again
-unchanged, so the figures of R16 stand.
+unchanged, so the figures of R16 stand. Of the hand-off set's 37 files, 29
+are identical to R16's byte for byte, the six SPEF files differ only in their
+``*DATE`` line, and the two GDS files compare equal under KLayout's
+``strmcmp``.
 
 The new parts of the own checks, from their step logs::
 
