@@ -298,3 +298,20 @@ shift-endpoints: $(TILE)/final/xeq_tile.odb $(COLUMN)/final/xeq_column.odb $(TIL
 			$(OPENROAD) scripts/shift_endpoints.tcl > $(CHECKS)/shift/xeq_column.$$free.log || exit 1; \
 	done
 	@cat $(CHECKS)/shift/*.txt
+
+# Hop hold budget from flat timing of the final column at the slow and fast
+# corners: each tile's mean register arrival, the worst path of each bus in
+# each direction at every boundary with its clock paths parted, and the
+# senders' clock-to-output (a study, not a check)
+.PHONY: hop-budget
+hop-budget: $(TILE)/final/xeq_tile.odb $(COLUMN)/final/xeq_column.odb
+	@mkdir -p $(CHECKS)/hop
+	@column=$$($(PYTHON) scripts/netlist.py $(COLUMN)/final/xeq_column.odb $(NETLISTS)); \
+	tile=$$($(PYTHON) scripts/netlist.py $(TILE)/final/xeq_tile.odb $(NETLISTS)); \
+	for corner in slow fast; do \
+		CORNER=$$corner OUT_DIR=$(CHECKS)/hop TILE_NETLIST=$$tile COLUMN_NETLIST=$$column \
+			TILE_SPEF=$(TILE)/final/xeq_tile.spef COLUMN_SPEF=$(COLUMN)/views/xeq_column.slow.spef \
+			timeout $(STA_TIMEOUT) sta -no_init -no_splash -exit scripts/hop_budget.tcl \
+			> $(CHECKS)/hop/$$corner.log 2>&1 & \
+	done; status=0; wait -n || status=1; wait -n || status=1; \
+	grep -h -E "^(hop budget|Error)" $(CHECKS)/hop/slow.log $(CHECKS)/hop/fast.log; exit $$status
