@@ -33,7 +33,7 @@ $(TILE)/keys/finish.key: $(TILE)/route/xeq_tile.odb flow/common.tcl flow/tile/fi
 $(TILE)/final/xeq_tile.odb: $(TILE)/keys/finish.key
 	OUT_DIR=$(TILE) $(OPENROAD) flow/tile/finish.tcl > $(TILE)/logs/finish.log
 
-$(TILE)/final/xeq_tile.spef: $(TILE)/final/xeq_tile.odb
+$(TILE)/final/xeq_tile.spef $(TILE)/final/xeq_tile.def: $(TILE)/final/xeq_tile.odb
 	@test -f $@
 
 # Stream the GDS from the DEF with the kit's cells
@@ -54,3 +54,48 @@ tile-eco-trial: $(TILE)/route/xeq_tile.odb
 	mkdir -p $(BUILD)/trials/xeq_tile/route $(BUILD)/trials/xeq_tile/reports $(BUILD)/trials/xeq_tile/logs
 	cp $< $(BUILD)/trials/xeq_tile/route/
 	OUT_DIR=$(BUILD)/trials/xeq_tile $(OPENROAD) flow/tile/eco.tcl > $(BUILD)/trials/xeq_tile/logs/eco.log
+
+# Placement picture of the final tile by function; not part of the build
+.PHONY: tile-picture
+tile-picture: $(TILE)/reports/function.png
+
+$(TILE)/reports/function.png: $(TILE)/final/xeq_tile.def flow/tile/picture.py
+	@$(MAKE) --no-print-directory tile-picture-on PICTURE_DEF=$< PICTURE=$@ PICTURE_LOG=$(TILE)/logs/picture.log
+
+tile-picture-on:
+	klayout -zz -r flow/tile/picture.py -rd design=$(PICTURE_DEF) -rd lefs="$(KIT_LEFS)" -rd out=$(PICTURE) \
+		> $(PICTURE_LOG) 2>&1 || { tail -n 1 $(PICTURE_LOG); exit 1; }
+	@tail -n 1 $(PICTURE_LOG)
+
+# Bad inputs for the picture: no components, no crossbar names, a cell in two classes and
+# no folder for the PNG
+.PHONY: tile-picture-on fault-tile-picture fault-tile-picture-empty fault-tile-picture-rules \
+	fault-tile-picture-overlap fault-tile-picture-write
+fault-tile-picture: fault-tile-picture-empty fault-tile-picture-rules fault-tile-picture-overlap \
+		fault-tile-picture-write
+	@echo "tile picture faults: PASS, the picture failed on every bad input"
+
+fault-tile-picture-empty:
+	@mkdir -p $(FAULTS)/$@
+	$(call expect_failure,$@,tile-picture-on PICTURE_DEF=tests/cases/tile_no_components.def \
+		PICTURE=$(FAULTS)/$@/function.png PICTURE_LOG=$(FAULTS)/$@/picture.log,tile picture: FAIL. .* has no components)
+
+# Rename every crossbar instance and net, so the crossbar rules match nothing
+fault-tile-picture-rules: $(TILE)/final/xeq_tile.def
+	@mkdir -p $(FAULTS)/$@
+	sed 's/crossbar/xbar/g' $< > $(FAULTS)/$@/xeq_tile.def
+	$(call expect_failure,$@,tile-picture-on PICTURE_DEF=$(FAULTS)/$@/xeq_tile.def \
+		PICTURE=$(FAULTS)/$@/function.png PICTURE_LOG=$(FAULTS)/$@/picture.log,tile picture: FAIL. no cell matches the rules for crossbar flops)
+
+# Give one tap cell a clock buffer's name
+fault-tile-picture-overlap: $(TILE)/final/xeq_tile.def
+	@mkdir -p $(FAULTS)/$@
+	sed '0,/^ *- PHY_EDGE_ROW_[0-9_A-Za-z]* TAPCELL/s//    - clkbuf_edge TAPCELL/' $< > $(FAULTS)/$@/xeq_tile.def
+	$(call expect_failure,$@,tile-picture-on PICTURE_DEF=$(FAULTS)/$@/xeq_tile.def \
+		PICTURE=$(FAULTS)/$@/function.png PICTURE_LOG=$(FAULTS)/$@/picture.log,tile picture: FAIL. 1 cells match more than one rule)
+
+fault-tile-picture-write: $(TILE)/final/xeq_tile.def
+	@mkdir -p $(FAULTS)/$@
+	rm -rf $(FAULTS)/$@/missing
+	$(call expect_failure,$@,tile-picture-on PICTURE_DEF=$< \
+		PICTURE=$(FAULTS)/$@/missing/function.png PICTURE_LOG=$(FAULTS)/$@/picture.log,tile picture: FAIL. .*function.png)

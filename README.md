@@ -75,6 +75,8 @@ a fresh clone builds into a plain `build/` folder and starts empty.
 | `make check-handoff` | each file of the hand-off set read in OpenSTA, OpenROAD or KLayout |
 | `make check-clock-arcs` | the column Liberty's clock-tree arcs against flat timing at SS, TT and FF |
 | `make column-picture` | the floorplan picture of the final column |
+| `make tile-picture` | the placement of the final tile by function, in `build/xeq_tile/reports/function.png` (R21: `runs/r21_tile_function.png`) |
+| `make fault-tile-picture` | the tile picture on its bad inputs, passing only when it fails on each |
 | `make signoff` | every level to GDS and the hand-off set, then `signoff run` on each and the project's own checks, side by side; verdicts in `build/signoff/steps` |
 | `make check-faults` | each own check on its bad input, passing only when the check fails |
 | `make ci` | what CI runs (below) |
