@@ -13,19 +13,19 @@ set proc_budget 380.0
 # at most 10 um, register. Each side gets half the period for setup.
 set hop_budget 500.0
 
-# Hold across a hop that no column buffer repairs, worst boundary:
-#   trunk skew between neighbouring tiles                     20 ps
-#   5% early and 5% late on the diverging clock path of about
-#   300 ps (trunk below the parting point 100, tile tree 200)   30 ps
-#   hold uncertainty                                            8 ps
-#   up bus only: tile-tree skew between the lane L register
-#   of one tile and the lane L+4 register of the next          20 ps
-# The hop needs 58 ps, and 78 ps on the up bus. The sending tile keeps its
-# outputs 30 ps past the clock (an SDFH clock-to-output at the fast corner
-# with 5 fF is about 40 ps), and the receiving tile takes the rest.
+# Hold across a hop, from flat timing of the built column at the worst
+# boundary (tiles 3 and 4, slow corner):
+#   receiver's mean register arrival after the sender's        0.4 ps
+#   derate on the trunk below the parting point, both sides    11.2 ps
+#   margin                                                      10 ps
+# Each tile's own checks count the derate on its tree, the hold uncertainty
+# and, on the up bus, the skew between the lane L and lane L + 4 registers,
+# so the budget leaves them out. The sender keeps its outputs 30 ps past its
+# mean arrival, which covers the 21.6 ps, and the receiver's inputs take
+# nothing below zero.
 set hop_hold_output -30.0
-set hop_hold_input -28.0
-set up_hold_input -48.0
+set hop_hold_input 0.0
+set up_hold_input 0.0
 
 # Position strap and scan ports: 45% of the period
 set other_budget 450.0

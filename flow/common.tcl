@@ -28,10 +28,22 @@ set site_name asap7sc7p5t
 
 # Tile grid straps, shared with the pin placer so that no pin lands on a strap
 set strap_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
-# Centre the M6 strap pairs in the core, about 1.3 um from each edge. From an
-# offset that left the last pair 4.4 um below the north edge, its rows dropped
-# 0.48% on VDD and 0.515% on VSS against the tile's 0.4% (R06).
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.400 offset 1.428}
+
+# Centre the M6 strap pairs on a core of the given height
+# From an offset that left the last pair 4.4 um below the north edge, its rows
+# dropped 0.48% on VDD and 0.515% on VSS against the tile's 0.4% (R06), so both
+# edge gaps are made equal. The offset counts to the first strap's centre line.
+proc centred_strap_m6 {core_height} {
+    set strap $::strap_m6
+    dict with strap {
+        set pair [expr {2 * $width + $spacing}]
+        set pairs [expr {int(floor(($core_height - $pair) / $pitch)) + 1}]
+        set gap [expr {($core_height - ($pairs - 1) * $pitch - $pair) / 2.0}]
+        set offset [expr {round(1000 * ($gap + $width / 2.0)) / 1000.0}]
+    }
+    return $strap
+}
 
 proc lib_files {corner {flavors ""}} {
     global lib_dir corner_tags vt_flavors vt_names

@@ -4,7 +4,9 @@
 # set to a column database that has its tiles placed. Exits non-zero on any miss.
 
 set side_channel 8.64
-set tile_channel 5.40
+set channel_min 1.08
+set channel_max 10.0
+set track_step 8.64
 set head_height 30.24
 set tolerance 0.001
 
@@ -67,16 +69,24 @@ foreach tile $tiles {
 }
 
 # Channels between neighbouring tiles, and below the last
+# Each channel is what the tile pitch leaves, at most 10 um and room for the
+# trunk's node buffers, and the pitch is on the column's track grid.
 foreach upper [lrange $tiles 0 end-1] lower [lrange $tiles 1 end] {
     set gap [expr {[lindex $upper 2] - [lindex $lower 4]}]
-    report [expr {$gap >= $tile_channel - $tolerance}] \
-        [format "channel between %s and %s %.2f um, at least %.2f" [lindex $upper 0] [lindex $lower 0] $gap $tile_channel]
+    report [expr {$gap >= $channel_min - $tolerance && $gap <= $channel_max + $tolerance}] \
+        [format "channel between %s and %s %.2f um, at least %.2f and at most %.2f" \
+            [lindex $upper 0] [lindex $lower 0] $gap $channel_min $channel_max]
+    set pitch [expr {[lindex $upper 2] - [lindex $lower 2]}]
+    set steps [expr {$pitch / $track_step}]
+    report [expr {abs($steps - round($steps)) < 1e-4}] \
+        [format "pitch from %s to %s %.2f um, %.3f steps of %.2f" [lindex $upper 0] [lindex $lower 0] $pitch $steps $track_step]
 }
 set bottom [expr {[lindex $tiles end 2] - $die_bottom}]
-report [expr {$bottom >= $side_channel - $tolerance}] \
-    [format "channel below %s %.2f um, at least %.2f" [lindex $tiles end 0] $bottom $side_channel]
+report [expr {$bottom >= $side_channel - $tolerance && $bottom <= $channel_max + $tolerance}] \
+    [format "channel below %s %.2f um, at least %.2f and at most %.2f" [lindex $tiles end 0] $bottom $side_channel $channel_max]
 
-# Head above the first tile's channel
+# Head above the channel over the first tile, as wide as those between tiles
+set tile_channel [expr {[lindex $tiles 0 2] - [lindex $tiles 1 4]}]
 set head [expr {$die_top - [lindex $tiles 0 4] - $tile_channel}]
 report [expr {$head >= $head_height - $tolerance}] \
     [format "head %.2f um above the channel over %s, at least %.2f" $head [lindex $tiles 0 0] $head_height]
@@ -85,4 +95,4 @@ if {$failures} {
     puts "check_channels: FAIL, $failures misses"
     exit 1
 }
-puts "check_channels: PASS, every channel at least its width"
+puts "check_channels: PASS, every channel within its limits and every tile on the track grid"

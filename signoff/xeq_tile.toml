@@ -13,17 +13,9 @@ gds = "build/xeq_tile/final/xeq_tile.gds"
 
 # Port budgets, derived from the column's (see constraints/xeq_tile.func.sdc)
 [[timing.port]]
-name = ["up_in_*"]
+name = ["up_*", "down_*", "sync_*", "column_offset*", "rst_n*"]
 modes = ["func"]
-input_ns = [-0.048, 0.5]
-output_ns = [-0.030, 0.5]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
-
-[[timing.port]]
-name = ["up_out_*", "down_*", "sync_*", "column_offset*", "rst_n*"]
-modes = ["func"]
-input_ns = [-0.028, 0.5]
+input_ns = [0.0, 0.5]
 output_ns = [-0.030, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0

@@ -16,15 +16,21 @@ swap_scan_flops scan_enable
 
 # Stack the tiles under the head
 # Tile origins on multiples of 1.728 um in x and 8.64 um in y keep every tile
-# track on a column track. Channels: 8.64 um beside the tiles, 5.40 um between
-# them and under the head, 8.64 um under tile 7.
+# track on a column track, so the tile pitch is the tile height rounded up to
+# 8.64 um. Channels: 8.64 um beside the tiles and under tile 7, and what the
+# pitch leaves between the tiles and under the head, at most 10 um and room
+# for the trunk's node buffers.
 set block [ord::get_db_block]
 set tile_master [[ord::get_db] findMaster xeq_tile]
 set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 set side_channel 8.64
-set tile_channel 5.40
-set tile_pitch [expr {$tile_height + $tile_channel}]
+set tile_pitch [expr {8.64 * ceil($tile_height / 8.64 - 1e-6)}]
+set tile_channel [expr {$tile_pitch - $tile_height}]
+if {$tile_channel < 1.08 || $tile_channel > 10.0} {
+    error [format "a tile %.2f um tall leaves a channel of %.2f um on the 8.64 um pitch" $tile_height $tile_channel]
+}
+puts [format "tile pitch %.2f um, channel %.2f um" $tile_pitch $tile_channel]
 set head_height 30.24
 set head_bottom [expr {$side_channel + 8 * $tile_pitch}]
 set die_width [expr {$tile_width + 2 * $side_channel}]

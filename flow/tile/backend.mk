@@ -7,9 +7,9 @@ tile-global-route: $(TILE)/route/xeq_tile.global.odb
 tile-route: $(TILE)/route/xeq_tile.odb
 tile-final: $(TILE)/final/xeq_tile.gds $(TILE_VIEWS)
 
-$(TILE)/keys/cts.key: $(TILE)/place/xeq_tile.odb flow/common.tcl flow/tile/cts.tcl $(TILE_SDC) FORCE
+$(TILE)/keys/cts.key: $(TILE)/place/xeq_tile.odb flow/common.tcl flow/tile/hold.tcl flow/tile/cts.tcl $(TILE_SDC) FORCE
 	$(key)
-$(TILE)/keys/global_route.key: $(TILE)/cts/xeq_tile.odb flow/common.tcl flow/tile/global_route.tcl $(TILE_SDC) FORCE
+$(TILE)/keys/global_route.key: $(TILE)/cts/xeq_tile.odb flow/common.tcl flow/tile/hold.tcl flow/tile/global_route.tcl $(TILE_SDC) FORCE
 	$(key)
 $(TILE)/keys/route.key: $(TILE)/route/xeq_tile.global.odb flow/common.tcl flow/tile/route.tcl FORCE
 	$(key)

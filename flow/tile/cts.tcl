@@ -1,6 +1,7 @@
 # Tile clock tree and timing repair
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/tile/hold.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 set corners {slow fast}
@@ -17,20 +18,6 @@ set_dont_use_cells
 unset_case_analysis [get_ports scan_enable]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L -max_utilization 70
 
-# Start the bus inputs' hold delay in their port buffers
-# Each bus input needs some 30 to 50 ps of hold delay at the fast corner, so
-# its port buffer is the kit's delay cell HB4xp67, which gives about twice the
-# delay of a BUFx2 for its area.
-set block [ord::get_db_block]
-set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
-set swapped 0
-foreach port [get_ports {up_in_data* up_in_valid* down_in_data* down_in_valid*}] {
-    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
-        [$iterm getInst] swapMaster $delay_cell
-        incr swapped
-    }
-}
-puts "swapped $swapped bus port buffers for delay cells"
 estimate_parasitics -placement
 repair_design -max_utilization 70
 read_sdc_strict constraints/xeq_tile.func.sdc
@@ -43,6 +30,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none
 detailed_placement
+
+# Order the scan chains by clock leaf, so that shift hops within a leaf need no hold buffer
+order_chains_by_leaf scan_in scan_out
 
 # Count the port budgets from the built tree
 # The constraints measure the mean clock arrival once the tree is flagged as
@@ -58,21 +48,38 @@ report_corner_slack $report_dir/cts_unrepaired.txt $corners
 # Repair setup at both corners, in the functional mode
 repair_timing -setup -setup_margin 10 -max_utilization 70
 
+# Make a bus input's port buffer a delay cell where the input misses hold
+# The kit's delay cell HB4xp67 gives about twice the delay of a BUFx2 in
+# little more area, so it takes most such misses without a new cell.
+set block [ord::get_db_block]
+set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set swapped 0
+set bus_inputs 0
+foreach port [get_ports {up_in_data* up_in_valid* down_in_data* down_in_valid*}] {
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+        set buffer [$iterm getInst]
+        incr bus_inputs
+        if {[get_property [get_pins [$buffer getName]/Y] slack_min] < 0} {
+            $buffer swapMaster $delay_cell
+            incr swapped
+        }
+    }
+}
+puts "swapped $swapped of $bus_inputs bus port buffers for delay cells"
+estimate_parasitics -placement
+
 # Repair hold at both corners with scan enable free, so that the shift
 # paths are repaired too
-# Hold keeps 6 ps beyond the constraints, because flat timing of the column
-# reads hold inside a tile 4 to 6 ps worse than the tile alone. The resizer
-# would pick BUFx2_ASAP7_75t_R, so each pass bars every buffer but one delay
-# cell: HB4xp67 (about 30 ps at the fast corner) for the bus and
-# register-to-register misses, then HB1xp67 (about 10 ps) for the scan
-# paths, which miss by a few ps where neighbours hang on different leaves.
+# The resizer would pick BUFx2_ASAP7_75t_R, so each pass bars every buffer
+# but one delay cell: HB4xp67 (about 30 ps at the fast corner) for the large
+# misses, then HB1xp67 (about 10 ps) for the rest.
 unset_case_analysis [get_ports scan_enable]
 set_dont_use [get_lib_cells {BUF* HB*}]
 unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin -8 -max_utilization 70 -max_buffer_percent 40
 set_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
 unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 6 -max_utilization 70 -max_buffer_percent 40
+repair_timing -hold -hold_margin $flat_hold_margin -max_utilization 70 -max_buffer_percent 40
 reset_dont_use
 set_dont_use_cells
 read_sdc_strict constraints/xeq_tile.func.sdc

@@ -12,16 +12,19 @@ link_design xeq_tile
 # Swap flops for scan flops before sizing anything
 swap_scan_flops scan_enable
 
-# Size the core for 52% utilization of the routed tile
-# The core of 135 x 54 um, sized for the planned 3,800 um2 after scan, came to
-# 66.4% once routed (R06): the tree, the hold buffers of the hop budget and
-# repair brought the cells to about 4,810 um2. A core of 147.5 x 62.6 um holds
-# that at 52%, with a margin of two rows all round. The height keeps the
-# column's tile pitch (tile and 5.40 um channel) a multiple of 8.64 um, and
-# the width is a multiple of 1.728 um, so tile tracks stay on column tracks.
+# Size the core for 52% utilization of the routed tile at about 2.5:1
+# With the hop budget taken from flat timing and the scan chains ordered by
+# clock leaf, the tile came to 4,490 um2 at global route (R23), against 4,863
+# for release 1.1. A core of 147.53 x 57.78 um holds 4,430 um2 at 52% and is
+# 2.55:1. The width is that of release 1.1, which holds the north edge's bus
+# pins at two tracks, and is a multiple of 1.728 um. The die height of
+# 58.86 um leaves a channel of 1.62 um in a tile pitch of 60.48 um, seven
+# steps of the column's 8.64 um track grid. Six steps would need a tile
+# 3.5:1 or 69% full, and eight would leave channels of 10 um, 69 um of
+# column height without cells.
 initialize_floorplan -site $site_name \
-    -die_area {0 0 148.608 63.72} \
-    -core_area {0.54 0.54 148.068 63.18}
+    -die_area {0 0 148.608 58.86} \
+    -core_area {0.54 0.54 148.068 58.32}
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Insert taps and end caps

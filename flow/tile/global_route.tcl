@@ -1,6 +1,7 @@
 # Tile global routing
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/tile/hold.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 set corners {slow fast}
@@ -40,14 +41,11 @@ report_corner_slack $report_dir/global_route_unrepaired.txt $corners
 
 # Restore the hold margin on the routed parasitics, with the small delay cell
 # and scan enable free, as after the tree
-# The margin is 12 ps here: the extracted layout read the worst paths up to
-# 5 ps worse than these estimates (5.1 ps left from a margin of 10 on the
-# 52% tile), and 6 ps must remain for flat timing.
 unset_case_analysis [get_ports scan_enable]
 global_route -start_incremental
 set_dont_use [get_lib_cells {BUF* HB*}]
 unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 12 -max_utilization 72
+repair_timing -hold -hold_margin [expr {$flat_hold_margin + $extraction_hold_margin}] -max_utilization 72
 reset_dont_use
 set_dont_use_cells
 detailed_placement

@@ -13,6 +13,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, straps on M5 and M6, pins on M6
+set core_height [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dy]]
+set strap_m6 [centred_strap_m6 $core_height]
+puts [format "M6 strap pairs centred on the %.2f um core at offset %.3f um" $core_height [dict get $strap_m6 offset]]
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -14,6 +14,7 @@ set height [ord::dbu_to_microns [$die dy]]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 set core_height [ord::dbu_to_microns [$core dy]]
+set strap_m6 [centred_strap_m6 $core_height]
 
 # Keep pins this far from the corners
 set corner_gap 1.0

@@ -1,7 +1,8 @@
 # Channel check input with one tile moved into its channel
 #
 # Moves u_tile_3 of a copy of the column 1.08 um up, so that the channel
-# between u_tile_2 and u_tile_3 narrows to 4.32 um, and writes it to CASE_ODB.
+# between u_tile_2 and u_tile_3 narrows by 1.08 um, below its minimum, and the
+# tile leaves the track grid, and writes it to CASE_ODB.
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
