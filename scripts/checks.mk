@@ -298,3 +298,33 @@ shift-endpoints: $(TILE)/final/xeq_tile.odb $(COLUMN)/final/xeq_column.odb $(TIL
 			$(OPENROAD) scripts/shift_endpoints.tcl > $(CHECKS)/shift/xeq_column.$$free.log || exit 1; \
 	done
 	@cat $(CHECKS)/shift/*.txt
+
+# Hold slack differences behind the tile's hold repair margins, a study outside sign-off
+# The column is timed flat and the tile alone in sta, on the same netlist and SPEF. The
+# tile at global route and the final tile are timed in openroad, which alone can route.
+# One session runs at a time, the flat one taking several GB.
+MARGIN_CORNER ?= fast
+MARGINS := $(CHECKS)/margins
+
+.PHONY: hold-margins
+hold-margins:
+	@mkdir -p $(MARGINS)
+	@tile=$$($(PYTHON) scripts/netlist.py $(TILE)/final/xeq_tile.odb $(NETLISTS)) || exit 1; \
+	column=$$($(PYTHON) scripts/netlist.py $(COLUMN)/final/xeq_column.odb $(NETLISTS)) || exit 1; \
+	session() { \
+		log=$(MARGINS)/$$1.log; shift; \
+		echo "hold margins: $$(date -u +%H:%M:%S) $$*, log $$log"; \
+		timeout $(STA_TIMEOUT) "$$@" > $$log 2>&1; status=$$?; \
+		grep -E "^(hold (tile|flat)|Error|\[ERROR)" $$log; \
+		[ $$status -eq 0 ] || { echo "hold margins: FAIL, exit $$status, log $$log"; exit 1; }; \
+	}; \
+	session alone env CORNER=$(MARGIN_CORNER) TILE_NETLIST=$$tile PARASITICS=$(TILE)/final/xeq_tile.spef \
+		OUT_FILE=$(MARGINS)/alone.sta sta -no_init -no_splash -exit scripts/hold_tile.tcl; \
+	session flat env CORNER=$(MARGIN_CORNER) TILE_NETLIST=$$tile COLUMN_NETLIST=$$column \
+		TILE_SPEF=$(TILE)/final/xeq_tile.spef COLUMN_SPEF=$(COLUMN)/views/xeq_column.slow.spef \
+		OUT_FILE=$(MARGINS)/flat sta -no_init -no_splash -exit scripts/hold_flat.tcl; \
+	session global env CORNER=$(MARGIN_CORNER) TILE_DB=$(TILE)/route/xeq_tile.global.odb PARASITICS=global \
+		OUT_FILE=$(MARGINS)/global $(OPENROAD) scripts/hold_tile.tcl; \
+	session final env CORNER=$(MARGIN_CORNER) TILE_DB=$(TILE)/final/xeq_tile.odb PARASITICS=$(TILE)/final/xeq_tile.spef \
+		OUT_FILE=$(MARGINS)/final $(OPENROAD) scripts/hold_tile.tcl; \
+	$(PYTHON) scripts/hold_margins.py $(MARGINS)
