@@ -82,6 +82,8 @@ def flat_against_alone(directory, mode, out):
     flat = read_table(os.path.join(directory, f"flat.{mode}.tsv"))
     alone = read_table(os.path.join(directory, f"alone.sta.{mode}.tsv"))
     alone_inside = {name: row for name, row in alone.items() if inside(row)}
+    if not alone_inside:
+        die(f"no register-to-register endpoint in the tile alone in {mode}")
     out.append(f"Flat against alone, {mode}: flat slack minus the tile's own, register-to-register endpoints (ps)")
     out.append(f"tile alone: {len(alone)} endpoints, {len(alone_inside)} with both ends inside, "
                f"worst {min(row['slack'] for row in alone_inside.values()):.2f} ps")
