@@ -30,4 +30,5 @@ R18   both          scan capture n/a      n/a   n/a      n/a      n/a   n/a     
 R19   both          shift study  n/a      n/a   n/a      n/a      n/a   n/a            e97d2aa
 R20   both          power cycle  n/a      n/a   n/a      n/a      n/a   n/a            92ecb50
 R21   both          clean run    +32.3    0     +5.5 FF  0        0     2,126 (head)   d64303f
+R22   xeq_tile      hold study   n/a      n/a   +4.7 FF  n/a      n/a   n/a            4701ade
 ===== ============= ============ ======== ===== ======== ======== ===== ============== ============
