@@ -74,6 +74,8 @@ estimate_parasitics -placement
 # but one delay cell: HB4xp67 (about 30 ps at the fast corner) for the large
 # misses, then HB1xp67 (about 10 ps) for the rest.
 unset_case_analysis [get_ports scan_enable]
+set scan_enable_tree [scan_enable_nets]
+set_dont_touch $scan_enable_tree
 set_dont_use [get_lib_cells {BUF* HB*}]
 unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin -8 -max_utilization 70 -max_buffer_percent 40
@@ -81,6 +83,7 @@ set_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
 unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $flat_hold_margin -max_utilization 70 -max_buffer_percent 40
 reset_dont_use
+unset_dont_touch $scan_enable_tree
 set_dont_use_cells
 read_sdc_strict constraints/xeq_tile.func.sdc
 detailed_placement

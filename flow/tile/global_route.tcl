@@ -42,11 +42,14 @@ report_corner_slack $report_dir/global_route_unrepaired.txt $corners
 # Restore the hold margin on the routed parasitics, with the small delay cell
 # and scan enable free, as after the tree
 unset_case_analysis [get_ports scan_enable]
+set scan_enable_tree [scan_enable_nets]
+set_dont_touch $scan_enable_tree
 global_route -start_incremental
 set_dont_use [get_lib_cells {BUF* HB*}]
 unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin [expr {$flat_hold_margin + $extraction_hold_margin}] -max_utilization 72
 reset_dont_use
+unset_dont_touch $scan_enable_tree
 set_dont_use_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_repair.rpt

@@ -102,3 +102,28 @@ proc order_chains_by_leaf {scan_in scan_out} {
     }
     puts "scan chains ordered by clock leaf: $hops stages, $crossings hops between leaves"
 }
+
+# Nets of the scan enable tree, from the port through its buffers
+# Case analysis holds scan enable in both modes, so its own paths are never
+# timed at sign-off. Repair frees it to reach the shift paths, and would put
+# delay cells into the tree, whose slew then breaks the limit at hundreds of
+# scan enable pins. The tree is kept out of the repair.
+proc scan_enable_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set frontier [list [[$block findBTerm scan_enable] getNet]]
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        lappend nets [$net getName]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend frontier [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return [get_nets $nets]
+}
+
