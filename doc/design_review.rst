@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 reading concrete cases through it step by step. A second reading added R13 to
-R16, and flat timing of the routed column added R17. Each row gives the failing case, its severity, the fix now in the design
+R16, and flat timing of the routed column added R17. The hold budget recovery after release 1.1 added R18 to R21. Each row gives the failing case, its severity, the fix now in the design
 and the test or run that covers it. A row whose test or run were not built
 yet would read "Open" in the last column and stand in ``signoff/pending``.
 None does.
@@ -153,3 +153,43 @@ None does.
        registers, as the column's sign-off does.
      - flat timing (``make check-flat``) on the final netlists: 31.8 ps of
        skew across the column at SS, run R15
+   * - R18
+     - The global-route hold margin is two terms, flat timing reading worse
+       inside a tile than the tile alone and extraction reading worse than
+       the global-route estimate. Set from the first alone, the tile keeps
+       about +3 ps at FF and reads about -3 ps flat.
+     - high
+     - Both margins come from measured differences: 0 ps flat against alone
+       and 6.2 ps extracted against the estimate (R22), so 1 ps after the
+       tree and 8 ps at global route.
+     - hold at FF in the tile's sign-off and flat inside every tile on the
+       routed and extracted column (``make check-flat``, ``make
+       hold-margins``), run R24
+   * - R19
+     - The new outline keeps the M6 strap offset of the old core height, so
+       the last strap pair ends about 3 um below the north edge, where an
+       earlier build dropped 0.48% against the tile's 0.4%.
+     - medium
+     - The offset is derived from the core height so that both edge gaps
+       are equal (``centred_strap_m6``).
+     - ``signoff run --only power,ir`` on the new tile; before routing the
+       command extracts no parasitics and cannot judge, so it ran on the
+       routed tile, run R24
+   * - R20
+     - Tile 0 to head is the thinnest boundary (+7.2 ps flat at FF). A
+       smaller output budget at the sender would have to be made up in the
+       head, whose single repair reads the tile's registers late.
+     - medium-high
+     - The tile keeps its minimum output delay of -30 ps, and the recovery
+       is taken on the inputs only, whose minimum input delay rises to 0 ps
+       and never above.
+     - flat hold at FF on every tile 0 to head endpoint, on the routed and
+       extracted column (``make check-flat``), run R24
+   * - R21
+     - The +90.5 ps of excess was read on the down bus only. The up bus
+       joins lane ``L`` to lane ``L + 4`` and may hang on other leaves.
+     - low
+     - Both buses, both directions and every boundary are measured before
+       the budget is set.
+     - ``make hop-budget`` on the release 1.1 column, with the worst
+       endpoint of each bus at each boundary at SS and FF, run R23

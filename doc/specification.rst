@@ -129,25 +129,30 @@ stitched in 18 chains of at most 377.
 14, the top of the range. The plan counted 27,000 cells a tile and 10,000 in
 the head, but this RTL synthesizes to 16,855 cells a tile (6,773 flip-flops
 and 182 clock gates among them) and 7,763 in the head, and no function is
-added or removed to meet the planned figure. The routed tile (R10) has 31,111
-cells, which divide as follows.
+added or removed to meet the planned figure. The routed tile (R24) has 25,320
+cells, which divide by function as follows (``make tile-picture``, which
+draws them; release 1.1's tile, R21, for comparison).
 
-=================================================== =======
-Part                                                Cells
-=================================================== =======
-synthesized logic, flip-flops and clock gates        16,854
-port buffers                                          2,458
-clock tree (buffers, delay buffers and dummy loads)   1,722
-timing and slew repair                                  755
-hold buffers (hop budget, ports and shift paths)      9,322
-routed total                                         31,111
-taps (not counted above)                              1,049
-=================================================== =======
+=================================================== ======= =======
+Part                                                R21     R24
+=================================================== ======= =======
+bus registers                                         2,112   2,112
+offset lines (flip-flops, clock gates, read logic)    7,445   7,451
+receive crossbar                                      2,723   2,712
+port registers                                          290     290
+hold buffers and delay cells                          9,322   2,799
+port buffers                                          2,458   3,234
+clock tree (buffers and dummy loads)                  1,722   1,687
+other logic and repair buffers                        5,039   5,035
+routed total                                         31,111  25,320
+=================================================== ======= =======
 
-Scan swaps each flip-flop for its scan twin in place and adds no cells, and
-one synthesized cell is removed in layout. The hold buffers are mostly the
-tile's share of the hop budget (see Clock), and 1,980 of them are input port
-buffers that hold repair turned into delay cells.
+Scan swaps each flip-flop for its scan twin in place and adds no cells. Of
+the 2,799 hold buffers and delay cells, 1,204 are bus input port buffers
+made delay cells (R21: 1,980), 776 are hold buffers ahead of the other bus
+input port buffers, 595 are on shift paths (R21: 4,081) and 224 elsewhere.
+The port buffers of R24 include the 776 bus inputs whose buffer stayed a
+buffer.
 
 Floorplan
 ---------
@@ -165,13 +170,15 @@ stacked tiles join by straight vertical wires.
 
 The north edge carries 2,118 pins (``up_out`` and ``down_in``, 1,056 each,
 two sync bits, ``column_offset`` and ``rst_n``), the south edge 1,987. The
-plan's core of about 135 x 54 um held those pins in 64% of the north edge's
-sites, but the routed tile's cells came to about 4,810 um2 (the clock tree,
-the hold buffers of the hop budget and repair), 66% of that core. The core is
-therefore 147.53 x 62.64 um in a die of 148.61 x 63.72 um (2.33:1, long edges
-north and south), which holds the routed cells at 52%, and its north edge
-has 3,446 pin sites on M3 and M5 at two tracks, 61.5% filled. The height keeps
-the tile pitch in the column (tile and channel) a multiple of 8.64 um. Ports
+routed tile's cells come to 4,430 um2 (R24). The core is 147.53 x 57.78 um in
+a die of 148.61 x 58.86 um (2.55:1, long edges north and south), which holds
+them at 52.3%, and its north edge has 3,446 pin sites on M3 and M5 at two
+tracks, 61.5% filled. The width is a multiple of 1.728 um. The die height
+leaves a channel of 1.62 um in a tile pitch of 60.48 um, seven steps of the
+column's 8.64 um track grid, on which the M2, M4 and M6 tracks that cross a
+tile edge line up. Six steps would need a tile 3.5:1 or 69% full, and eight
+would leave 10 um channels. The tile's M6 strap pairs are centred on the
+core height, 1.554 um from each edge. Ports
 0 and 1 are on the west edge with the position strap and the scan inputs, ports 2 and
 3 on the east edge with the scan outputs. The clock pin is in the middle of
 the tile on M6. Signals route on M1 to M6, and the grid ends on M6 with its
@@ -199,8 +206,7 @@ clock gate drives a trunk on M7 that reaches the eight tile clock pins through
 a balanced binary tree (column middle, quarters, tile centres), with its
 repeaters placed by script in the channels. The route to each tile pin is
 about 590 um. The head's registers take the clock from a ninth branch of the
-ungated root, built with the same cells and wire length as a tile branch, so
-their latency follows the tiles' at every corner. LVT is the primary
+ungated root, balanced to the tiles' registers (see Head clock). LVT is the primary
 threshold voltage, so flip-flops and clock buffers are LVT.
 
 =========================== ================= ==============
@@ -212,13 +218,61 @@ margin                      45 ps             20 ps
 total (limit)               595 ps            100 ps
 =========================== ================= ==============
 
-Adjacent tiles' down-bus registers sit at the same place in the same tree, so
-a down hop sees only the trunk skew. An up hop joins the lane ``L`` register
-of one tile to the lane ``L + 4`` register of the next, which may hang on
-another leaf, so the tile's up-bus hold budget includes the tile tree skew as
-well. Each tile carries the hold margin of its own hops, sized for the worst
-boundary (tiles 3 and 4, whose clock paths part at the column middle), so the
-column needs no hold buffers on the 2,112 wires of a boundary.
+Hop hold budget
+~~~~~~~~~~~~~~~
+
+Each tile's constraints count its port delays from its mean register arrival.
+A hop's hold is then shared as follows. Each tile's own checks count the 8 ps
+hold uncertainty, the derate on its own tree and, on the up bus, the skew
+between its lane ``L`` and lane ``L + 4`` registers. What no tile sees is the
+difference between the two tiles' mean arrivals and the derate on the trunk
+below the point where their clock paths part. Flat timing of the built column
+(R23) gives at most 0.4 ps for the first and 5.6 ps a side for the second,
+at tiles 3 and 4 at SS, whose paths part at the column middle:
+
+=========================================== ==========
+Term                                        Hold
+=========================================== ==========
+difference of the mean arrivals             0.4 ps
+trunk derate below the parting point        11.2 ps
+margin                                      10 ps
+hop total                                   21.6 ps
+=========================================== ==========
+
+The sender keeps its outputs 30 ps past its mean arrival (minimum output
+delay -30 ps), which its clock-to-output at FF covers (45 ps on the up bus,
+59 ps on the down bus). That covers the hop total alone, so every hop input
+(both buses, the barrier chain, ``column_offset`` and ``rst_n``) takes a
+minimum input delay of 0 ps, and never less. The tile's constraints and its
+port budgets in ``signoff/xeq_tile.toml`` carry these figures. The column
+needs no hold buffers on the 2,112 wires of a boundary.
+
+The boundaries between the head and tile 0 are timed by the column's own
+sign-off through the tile's views, and flat. Hold that they miss is built
+in the head on ``VDD``. On a tile-to-head net the delay follows the clamp,
+which stays the first cell in the head.
+
+Head clock
+~~~~~~~~~~
+
+The head's registers hang from a ninth branch of the ungated root. The
+column's tree stage measures the gap between the head's mean register
+latency and the tiles' (the last trunk stage plus the tile view's clock
+tree) and inserts LVT buffers ahead of the head's own tree until the worst
+gap at SS and FF stops shrinking, so the head's registers are clocked with
+the tiles' at every corner rather than at their clock pins.
+
+Hold repair in the tile
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile repairs hold with 1 ps of margin after the tree and 8 ps at global
+route. Flat timing read no endpoint inside a tile worse than the tile alone,
+since the clock slew at the tile's root buffers lies on the common path of
+every register pair. The extracted tile read the worst 500 endpoints of the
+global-route estimate up to 6.2 ps worse (R22). Scan chains are ordered by
+clock leaf after the tree, because shift hops between two leaves needed
+almost every shift hold buffer. Scan enable's own nets are kept out of the
+repair, since case analysis holds it in both modes.
 
 Power
 -----

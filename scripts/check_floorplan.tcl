@@ -36,17 +36,17 @@ set core [$block getCoreArea]
 set width [microns [$die dx]]
 set height [microns [$die dy]]
 set aspect [expr {$width / $height}]
-if {$aspect < 2.3 || $aspect > 2.7} {
-    miss [format "aspect ratio %.2f is outside 2.3 to 2.7" $aspect]
+if {$aspect < 2.4 || $aspect > 2.6} {
+    miss [format "aspect ratio %.2f is outside 2.4 to 2.6" $aspect]
 } else {
     pass [format "outline %.2f x %.2f um, aspect %.2f" $width $height $aspect]
 }
 
 # Utilization of the core by cells, taps and fill aside
-# The plan is 52% on the routed tile, judged from 45% to 58%. From placement to
-# routing the clock tree, the hold buffers of the hop budget and repair added
-# 31% of cell area (R06: 3,669 to 4,811 um2), so a placed database, one with
-# no signal wires yet, is judged from 35% to 45%.
+# The plan is 52% on the routed tile, judged from 51% to 53%. From placement to
+# routing the clock tree, the hold buffers and repair added 20% of cell area
+# (R24: 3,691 to 4,430 um2), so a placed database, one with no signal wires
+# yet, is judged from 40% to 46%.
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set cell_area 0.0
 set unplaced 0
@@ -65,9 +65,9 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    lassign {routed 45.0 58.0} stage low high
+    lassign {routed 51.0 53.0} stage low high
 } else {
-    lassign {placed 35.0 45.0} stage low high
+    lassign {placed 40.0 46.0} stage low high
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
 if {$utilization < $low || $utilization > $high} {
