@@ -507,3 +507,30 @@ Known weaknesses and what was not run
   both levels, and every own check passed but ``make check-handoff``, which
   failed on a race in its own make recipe. Fixed, it passed on the same
   build. A whole clean run with the fix has not been made.
+
+Changes after release 1.1
+-------------------------
+
+Everything above describes release 1.1 (commit b838a7b). The main branch
+changes the following for an integrator, and is not yet signed off at the
+column:
+
+======================== ============================ ============================
+Item                     Release 1.1                  Main branch
+======================== ============================ ============================
+tile die                 148.61 x 63.72 um            148.61 x 58.86 um
+tile pins                as placed                    same edges and x positions;
+                                                      east and west pins on the
+                                                      shorter edges
+tile pitch, channel      69.12 um, 5.40 um            60.48 um, 1.62 um
+column die               165.89 x 591.84 um           165.89 x 522.72 um (floorplan)
+tile hop inputs, min     -28 ps (-48 ps on the up     0 ps
+input delay              bus)
+tile hop outputs, min    -30 ps                       -30 ps
+output delay
+======================== ============================ ============================
+
+The column's bump rows follow from its height (``signoff/xeq_column.bumps.toml``).
+The tile's timing views are written as before, one corner a session, and the
+column's views, hand-off set and clock-tree arcs at the new outline are not
+yet built.

@@ -31,4 +31,6 @@ R19   both          shift study  n/a      n/a   n/a      n/a      n/a   n/a     
 R20   both          power cycle  n/a      n/a   n/a      n/a      n/a   n/a            92ecb50
 R21   both          clean run    +32.3    0     +5.5 FF  0        0     2,126 (head)   d64303f
 R22   xeq_tile      hold study   n/a      n/a   +4.7 FF  n/a      n/a   n/a            4701ade
+R23   both          hop budget   n/a      n/a   n/a      n/a      n/a   n/a            8d2e3ae
+R24   xeq_tile      sign-off     +57.8    0     +4.4 FF  0        0     4,430          52fb3b6
 ===== ============= ============ ======== ===== ======== ======== ===== ============== ============

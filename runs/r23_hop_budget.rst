@@ -112,19 +112,23 @@ Trials at the old outline
 
 The budget was tried on the placed tile of release 1.1's outline through
 the tree stage, which is where hold is first repaired. Hold buffers and
-delay cells after the tree, counted by their loads:
+delay cells after the tree, by the pin that their chain ends on. The
+figures marked "about" were counted by the pin that each cell drives
+directly, since those trial databases were written over before the
+chain-end count was made:
 
-===================================== ========= ========= ========= =========
+===================================== ========= ========= ========= ============
 After the tree stage                  R21       budget    + chains  + delay
                                                           by leaf   cells where
                                                                     needed
-===================================== ========= ========= ========= =========
+===================================== ========= ========= ========= ============
 bus port buffers made delay cells     1,980     1,980     1,980     1,011
-hold buffers on scan inputs           4,066     2,720     ~480      372
-other hold buffers                    1,343     285       ~100      210
+hold buffers on scan inputs           2,813     about     391       about 372
+                                                2,720
+other hold buffers                    2,596     about 285 192       about 210
 all hold buffers and delay cells      7,389     4,985     2,563     1,593
 cell area (um2)                       4,750     4,570     4,428     4,399
-===================================== ========= ========= ========= =========
+===================================== ========= ========= ========= ============
 
 The budget alone removed most of the bus hold buffers but left 2,720 on
 scan inputs. Every one of those stood on a shift hop between two clock

@@ -36,6 +36,14 @@ proc grid_offset {left_edge pitch} {
     if {$offset < 0} { set offset [expr {$offset + $pitch}] }
     return [format %.3f $offset]
 }
+# Put the column's M5 straps on the tile's M5 strap columns
+# The tile places no pin on its own M5 straps, so the bus wires that cross the
+# channels on M5 never meet a column strap. Off that grid, the straps in the
+# 1.62 um channel under the head left 65 spacing and short markers with the
+# bus wires of tile 0 that the router could not clear.
+set tile_core_x [expr {[ord::dbu_to_microns [lindex [$tile_inst getLocation] 0]] + 0.54}]
+set strap_m5 [dict replace $strap_m5 offset [grid_offset [expr {$tile_core_x + [dict get $strap_m5 offset]}] [dict get $strap_m5 pitch]]]
+puts "M5 offset [dict get $strap_m5 offset]"
 set m7 [dict create width 0.544 spacing 0.096 pitch 10.8]
 dict set m7 offset [grid_offset [expr {$centre_x - 0.048 - 0.544}] 10.8]
 # M8 and M9: 1.6 um straps, 1.1 um apart (wide-metal spacing is 1.0 um), a

@@ -21,11 +21,25 @@ dark grey on `VSS`.
 
 ## Targets and results
 
-Every figure comes from one `make signoff` in a clean clone of commit
-d64303f (R21), which built both levels to GDS, wrote the hand-off set, ran
-`signoff run` on each level and passed every own check. It repeated the
-build of R16 (commit 101ac9b) and R17 (commit ad63f20) exactly, with the same
-databases and figures.
+The signed-off release is 1.1 (commit b838a7b, see Status). The table below
+gives its figures, from one `make signoff` in a clean clone of commit
+d64303f (R21). The main branch has since rebuilt the tile with the hold
+budget recovery (R24, commit 52fb3b6), and the column at the new outline is
+not yet built, so the column figures below are release 1.1's.
+
+Hold budget recovery, this job's own targets beside the locked limits:
+
+| Figure | Release 1.1 (R21) | Target | Now | Run |
+|---|---|---|---|---|
+| Tile hold buffers and delay cells | 9,322 | at most 4,661 | 2,799 (met) | R24 |
+| Bus port buffers made delay cells | 1,980 | at most 990 | 1,204 (missed) | R24 |
+| Tile routed cells | 31,111 | at most 26,000 | 25,320 (met) | R24 |
+| Tile power on the workload | 18.67 mW | at least 5% lower | 18.15 mW, 2.8% lower (missed) | R24 |
+| Column power on the workload | 163.2 mW | at least 4% lower | not measured | |
+| Tile utilization and aspect | 52.6%, 2.33:1 | 51 to 53%, 2.4 to 2.6:1 | 52.3%, 2.52:1 die, 2.55:1 core (met) | R24 |
+| Flat hold at FF, every boundary | +7.2 ps worst | at least 0 ps | not measured at the new outline | |
+
+Release 1.1:
 
 | Target | Limit | Tile | Column |
 |---|---|---|---|
@@ -97,25 +111,63 @@ CI.
 
 ## Status
 
-Both levels are **signed off**. One `make signoff` in a clean clone of
-commit d64303f took 99 minutes (R21): it gave SIGNOFF PASS on `xeq_tile`
-(27 checks, modes `func` and `shift`) and on `xeq_column` (29 checks, modes
-`func`, `shift` and `coloff`), with the die-area goals, and every own check
-passed in the same run, the scan capture cycle (R18) and the rail cells of
-the power-cycle simulation (R20) among them. R17 at commit ad63f20, before
-those two, had passed in the same way. No item is pending, so there is no
-`signoff/pending`. `runs/signoff.csv` holds the figures recorded by R16,
-which R17 and R21 recorded again unchanged.
+**Release 1.1 is the signed-off release: commit b838a7b.** The tags `v1.0`
+and `v1.1` may be missing from a clone, so the commit is what records a
+release. At b838a7b, on the build of R21, `signoff run --release` gave SIGNOFF
+PASS on `xeq_tile` (28 checks) and `xeq_column` (30 checks). To build it,
+check out b838a7b in a fresh clone and run `make signoff`, which rebuilds
+both levels from the committed files in about 100 minutes.
 
-**Release 1.1 is commit b838a7b, tagged `v1.1`.** At that commit, on the
-build of R21, `signoff run --release` gave SIGNOFF PASS on `xeq_tile` (28
-checks, the record included) and on `xeq_column` (30 checks). Its design,
-layout and hand-off set are those of release 1.0 (commit 8dc30b5, tagged
-`v1.0`), and it adds the scan capture cycle, the rail cells of the
-power-cycle simulation and their bad inputs. CI passed in 801 s in a clean
-clone of commit 3a923d2 with an empty HOME.
+The main branch carries the hold budget recovery, which is **not signed off
+yet**, and `signoff/pending` lists what is open:
 
-Closed:
+- The hop hold budget comes from flat timing of the built column (R23): at
+  most 0.4 ps between neighbouring tiles' mean arrivals and 5.6 ps of trunk
+  derate a side below their parting point (tiles 3 and 4, SS). Every hop
+  input takes a minimum input delay of 0 ps (was -28 ps and -48 ps), and
+  the outputs keep -30 ps. Both buses were measured in both directions at
+  every boundary (`make hop-budget`).
+- The tile's hold repair margins come from two measured differences (R22,
+  `make hold-margins`): no endpoint reads worse flat than in the tile alone,
+  and extraction reads the worst 500 up to 6.2 ps worse than the global-route
+  estimate. The margins are 1 ps after the tree and 8 ps at global route.
+- The tree stage orders each scan chain by clock leaf, since every shift
+  hold buffer of release 1.1 stood on a hop between two leaves, and makes a
+  bus port buffer a delay cell only where the input misses hold. Scan
+  enable's own nets are kept out of hold repair.
+- The tile is 148.61 x 58.86 um (8,747 um2), 52.3% utilized, in a tile
+  pitch of 60.48 um with a 1.62 um channel; its pins keep their x positions
+  and edges, and its M6 straps are centred on the core. Rebuilt from
+  synthesis at commit 52fb3b6 (R24), `signoff run` passed 27 of its 28
+  checks and failed only `record`, since its figures moved: setup +57.8 ps
+  at SS, hold +4.4 ps at FF, IR drop 0.29%, power 18.15 mW.
+- `make tile-picture` draws the tile's placement by function
+  (`runs/r21_tile_function.png`, `runs/r24_tile_function.png`).
+
+Open:
+
+- The column has not been rebuilt and signed off on the new tile. Its first
+  route stopped converging at 71 markers between tile 0's bus wires and the
+  column's own M5 straps in the 1.62 um channel under the head. The column's
+  M5 straps now stand on the tile's strap columns, and that build had not
+  finished when this was written. Column power, flat hold at every boundary,
+  the head's clock balance, the clock-tree arcs, the IR drop and the
+  hand-off set at the new outline are therefore not measured, and
+  `signoff/xeq_column.bumps.toml` was written from that build's power grid.
+- Tile power fell 2.8%, not 5%: ordering the chains by clock leaf took the
+  scan wiring from about 10 to 34 mm, which took back most of what the hold
+  cells saved. A chain order with shorter jumps between leaves was not tried.
+- 1,204 bus port buffers are delay cells, against at most 990. The tile's own
+  input check needs about 20 ps at FF at a minimum input delay of 0 ps, more
+  than a port buffer gives.
+- No clean `make signoff` and no `signoff run --release` has run at the new
+  outline, so there is no release 2.0, and `runs/signoff.csv` still holds
+  release 1.1's figures.
+- `signoff run --only power,ir` cannot judge the first grid before routing:
+  it extracts from routes and stopped with "extraction found no routed net"
+  on the placed tile, so the R19 case was judged on the routed tile.
+
+Closed in release 1.1, at commit b838a7b (run R21):
 
 - RTL freeze at commit c1aa4c9. The tile die is 148.61 x 63.72 um
   (9,469 um2), which holds its routed cells at 52.6% with tap cells. The
@@ -155,7 +207,7 @@ Closed:
 - The specification gives the cells that this RTL has at `OFFSET_DEPTH` 14
   and how the routed tile's 31,111 cells divide.
 
-Open, or known weaknesses:
+Release 1.1's own weaknesses still stand:
 
 - Hold at FF is thin at both levels: +4.7 ps in the tile and +5.5 ps at the
   column (R16). The head's later clock took the tile 0 to head hold at FF
