@@ -93,8 +93,15 @@ tile 0's bus wires on M5 met the column's own M5 straps (spacing,
 end-of-line and shorts against ``VDD_COL``). The column's M5 straps were on
 the column core's 5.4 um grid, 2.7 um off the tile's, and the tile keeps its
 pins off its own straps only. The run was stopped, and the column's M5
-straps now stand on the tile's strap columns (``flow/column/pdn.tcl``). The
-column was being built again with that change when this record was written,
-so no column figure of the new outline is given here, and the bump map in
+straps now stand on the tile's strap columns (``flow/column/pdn.tcl``,
+commit e9268e1). The second build cleared those markers and stopped after
+the router's iterations at 2 markers on one net, ``net5131``, the column's
+``scan_enable`` branch into tiles 0 to 3, where it reaches tile 0's west pin
+(an M6 short against the tile and a V6 cut spacing at x 9.1 um, y 435.5 um).
+The route stage fails on any marker, so the column has no final database
+at the new outline and no column figure is given here. The bump map in
 ``signoff/xeq_column.bumps.toml`` was written from that build's power grid
 with the feed-point code of the finish stage.
+
+CI (``.ci/run``, the README's test command) passed in a clean clone of
+commit e9268e1 with an empty HOME in 802 s.

@@ -23,7 +23,7 @@ dark grey on `VSS`.
 
 The signed-off release is 1.1 (commit b838a7b, see Status). The table below
 gives its figures, from one `make signoff` in a clean clone of commit
-d64303f (R21). The main branch has since rebuilt the tile with the hold
+d64303f (R21). The main branch (commit e9268e1 and later) has since rebuilt the tile with the hold
 budget recovery (R24, commit 52fb3b6), and the column at the new outline is
 not yet built, so the column figures below are release 1.1's.
 
@@ -141,18 +141,22 @@ yet**, and `signoff/pending` lists what is open:
   synthesis at commit 52fb3b6 (R24), `signoff run` passed 27 of its 28
   checks and failed only `record`, since its figures moved: setup +57.8 ps
   at SS, hold +4.4 ps at FF, IR drop 0.29%, power 18.15 mW.
+- CI (`.ci/run`, which runs `make ci`) passed in a clean clone of commit
+  e9268e1 with an empty HOME in 802 s.
 - `make tile-picture` draws the tile's placement by function
   (`runs/r21_tile_function.png`, `runs/r24_tile_function.png`).
 
 Open:
 
 - The column has not been rebuilt and signed off on the new tile. Its first
-  route stopped converging at 71 markers between tile 0's bus wires and the
-  column's own M5 straps in the 1.62 um channel under the head. The column's
-  M5 straps now stand on the tile's strap columns, and that build had not
-  finished when this was written. Column power, flat hold at every boundary,
-  the head's clock balance, the clock-tree arcs, the IR drop and the
-  hand-off set at the new outline are therefore not measured, and
+  route stopped converging at 71 markers, where tile 0's bus wires met the
+  column's own M5 straps in the 1.62 um channel under the head. With the
+  column's M5 straps on the tile's strap columns, the second route cleared
+  those and stopped at 2 markers on one net: the column's `scan_enable`
+  branch into tile 0's west pin, an M6 short against the tile and a V6 cut
+  spacing at (9.1, 435.5) um. That is not yet mended, so column power, flat
+  hold at every boundary, the head's clock balance, the clock-tree arcs, the
+  IR drop and the hand-off set at the new outline are not measured.
   `signoff/xeq_column.bumps.toml` was written from that build's power grid.
 - Tile power fell 2.8%, not 5%: ordering the chains by clock leaf took the
   scan wiring from about 10 to 34 mm, which took back most of what the hold
