@@ -33,4 +33,5 @@ R21   both          clean run    +32.3    0     +5.5 FF  0        0     2,126 (h
 R22   xeq_tile      hold study   n/a      n/a   +4.7 FF  n/a      n/a   n/a            4701ade
 R23   both          hop budget   n/a      n/a   n/a      n/a      n/a   n/a            8d2e3ae
 R24   xeq_tile      sign-off     +57.8    0     +4.4 FF  0        0     4,430          52fb3b6
+R25   xeq_tile      scan order   n/a      n/a   n/a      n/a      n/a   n/a            2d81a7a
 ===== ============= ============ ======== ===== ======== ======== ===== ============== ============

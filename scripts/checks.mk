@@ -182,11 +182,20 @@ GOOD_POWER_COLUMN = $$($(PYTHON) scripts/netlist.py $(POWER_COLUMN) $(NETLISTS))
 
 check-faults: check-models fault-models fault-scan-cut fault-scan-held fault-scan-clock fault-scan-capture \
 		fault-scan-gate fault-powercycle fault-powercycle-rail fault-powercycle-supply fault-reset-x fault-slvt \
-		fault-flat-setup fault-flat-hold fault-bumps fault-channels fault-clock-arcs fault-handoff
+		fault-flat-setup fault-flat-hold fault-bumps fault-channels fault-clock-arcs fault-handoff \
+		fault-route-markers
 	@echo "check faults: PASS, every check failed on its bad input"
 
 fault-models:
 	$(call expect_failure,$@,check-models-on CASE=tests/cases/unmodelled_cell.v CHECKS=$(FAULTS)/$@,no model for INVx9_ASAP7_75t_L)
+
+# The column's route repair reads the router's marker report: a report that
+# lists fewer markers than the router counted stops it
+fault-route-markers:
+	$(call expect_failure,$@,check-route-markers-on CASE=tests/cases/route_markers_miscount.rpt MARKERS=3,lists 2 markers, the router counted 3)
+
+check-route-markers-on:
+	tclsh flow/route_markers.tcl $(CASE) $(MARKERS)
 
 check-models-on:
 	$(PYTHON) scripts/cell_models.py --out $(MODELS) --json $(MODELS:.v=.json) $(CASE)

@@ -23,7 +23,7 @@ $(COLUMN)/keys/global_route.key: $(COLUMN)/cts/xeq_column.odb $(TILE)/views/xeq_
 		flow/column/global_route.tcl FORCE
 	$(key)
 $(COLUMN)/keys/route.key: $(COLUMN)/route/xeq_column.global.odb $(TILE_VIEWS) $(COLUMN_CLOCK) \
-		flow/column/route.tcl $(COLUMN_SDC) FORCE
+		flow/column/route.tcl flow/column/route_repair.tcl flow/route_markers.tcl $(COLUMN_SDC) FORCE
 	$(key)
 $(COLUMN)/keys/final.key: $(COLUMN)/route/xeq_column.odb $(TILE)/views/xeq_tile.slow.lib flow/common.tcl \
 		flow/column/head.tcl flow/column/finish.tcl flow/image.py FORCE
@@ -45,6 +45,8 @@ $(COLUMN)/route/xeq_column.global.odb: $(COLUMN)/keys/global_route.key
 
 $(COLUMN)/route/xeq_column.odb: $(COLUMN)/keys/route.key
 	OUT_DIR=$(COLUMN) TILE_DIR=$(TILE) $(OPENROAD) flow/column/route.tcl > $(COLUMN)/logs/route.log
+	OUT_DIR=$(COLUMN) TILE_DIR=$(TILE) $(OPENROAD) flow/column/route_repair.tcl > $(COLUMN)/logs/route_repair.log
+	@cat $(COLUMN)/reports/route_repair.txt
 	@cat $(COLUMN)/reports/route_slack.txt
 
 $(COLUMN)/final/xeq_column.odb: $(COLUMN)/keys/final.key

@@ -30,30 +30,8 @@ set markers [detailed_route_num_drvs]
 puts "$markers routing markers"
 
 file mkdir $out_dir/route
-write_db $out_dir/route/xeq_column.odb
-
-# Report timing on extracted wires
-# Read the extracted wires into each corner, since one read annotates the
-# first corner only
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/route/xeq_column.spef
-foreach corner $corners { read_spef -corner $corner $out_dir/route/xeq_column.spef }
-report_corner_slack $report_dir/route_slack.txt $corners
-write_report $report_dir/route_timing.txt {
-    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
-    report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1
-    report_checks -path_delay min -scenes fast -to [tile_0_inputs] -group_path_count 3 -digits 1
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-
-# Report the trunk latency on extracted wires
-set pins {}
-for {set tile 0} {$tile < 8} {incr tile} { lappend pins u_tile_$tile/clk }
-foreach inst [$block getInsts] {
-    if {[string match clock_trunk_0_1_* [$inst getName]] || [string match clock_head_0_1_* [$inst getName]]} {
-        lappend pins [$inst getName]/A [$inst getName]/Y
-    }
-}
-write_latency_report $report_dir/route_trunk.txt $pins $corners
-if {$markers} { error "$markers routing markers remain" }
+write_db $out_dir/route/xeq_column.drt.odb
+set channel [open $report_dir/route_markers.txt w]
+puts $channel "$markers routing markers"
+close $channel
 stage_end route
