@@ -262,6 +262,16 @@ tree) and inserts LVT buffers ahead of the head's own tree until the worst
 gap at SS and FF stops shrinking, so the head's registers are clocked with
 the tiles' at every corner rather than at their clock pins.
 
+The gap is measured below the trunk's last stage and the branch's tap, so the
+two must match above them once extracted. The branch copies the trunk's
+cells and stage lengths, but it runs on M6 through the head among the head's
+signals while the trunk runs alone on M7 over the tiles. The trunk stage
+therefore gives the trunk and branch nets a non-default rule of four times
+the minimum spacing. Without it, the first column at the R24 outline had
+13 to 21 fF of coupling on each 120 um branch stage against under 1 fF on
+the trunk's; the branch's tap came 51 ps after the trunk's at FF, and tile 0
+to head missed hold by 14.7 ps.
+
 Hold repair in the tile
 ~~~~~~~~~~~~~~~~~~~~~~~
 
