@@ -183,8 +183,11 @@ None does.
      - The tile keeps its minimum output delay of -30 ps, and the recovery
        is taken on the inputs only, whose minimum input delay rises to 0 ps
        and never above.
-     - flat hold at FF on every tile 0 to head endpoint, on the routed and
-       extracted column (``make check-flat``), run R24
+     - hold at FF on every tile 0 to head endpoint on the routed and
+       extracted column: -14.7 ps on the first column at the new outline,
+       where the head's clock branch carried the head's coupling (run R26);
+       the flat check (``make check-flat``) on the signed-off column is not
+       yet run
    * - R21
      - The +90.5 ps of excess was read on the down bus only. The up bus
        joins lane ``L`` to lane ``L + 4`` and may hang on other leaves.

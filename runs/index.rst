@@ -34,4 +34,6 @@ R22   xeq_tile      hold study   n/a      n/a   +4.7 FF  n/a      n/a   n/a     
 R23   both          hop budget   n/a      n/a   n/a      n/a      n/a   n/a            8d2e3ae
 R24   xeq_tile      sign-off     +57.8    0     +4.4 FF  0        0     4,430          52fb3b6
 R25   xeq_tile      scan order   n/a      n/a   n/a      n/a      n/a   n/a            2d81a7a
+R26   xeq_column    route        +43.3    0     -14.7 FF 0        0     n/a            90766df
+R27   xeq_tile      clean run    +57.8    0     +4.4 FF  0        0     4,430          addc6af
 ===== ============= ============ ======== ===== ======== ======== ===== ============== ============

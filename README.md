@@ -21,11 +21,12 @@ dark grey on `VSS`.
 
 ## Targets and results
 
-The signed-off release is 1.1 (commit b838a7b, see Status). The table below
-gives its figures, from one `make signoff` in a clean clone of commit
-d64303f (R21). The main branch (commit e9268e1 and later) has since rebuilt the tile with the hold
-budget recovery (R24, commit 52fb3b6), and the column at the new outline is
-not yet built, so the column figures below are release 1.1's.
+The signed-off release is 1.1 (commit b838a7b, see Status). The release
+table below gives its figures, from one `make signoff` in a clean clone of
+commit d64303f (R21). The main branch carries the hold budget recovery: the
+tile is rebuilt (R24) and signed off again in a clean run of commit addc6af
+(R27), and the column at the new outline is rebuilt there too (R26, R27) but
+not yet signed off, so the column figures below are release 1.1's.
 
 Hold budget recovery, this job's own targets beside the locked limits:
 
@@ -34,7 +35,7 @@ Hold budget recovery, this job's own targets beside the locked limits:
 | Tile hold buffers and delay cells | 9,322 | at most 4,661 | 2,799 (met) | R24 |
 | Bus port buffers made delay cells | 1,980 | at most 990 | 1,204 (missed) | R24 |
 | Tile routed cells | 31,111 | at most 26,000 | 25,320 (met) | R24 |
-| Tile power on the workload | 18.67 mW | at least 5% lower | 18.15 mW, 2.8% lower (missed) | R24 |
+| Tile power on the workload | 18.67 mW | at least 5% lower | 18.149 mW, 2.8% lower (missed; R25 tried two more chain orders) | R24, R27 |
 | Column power on the workload | 163.2 mW | at least 4% lower | not measured | |
 | Tile utilization and aspect | 52.6%, 2.33:1 | 51 to 53%, 2.4 to 2.6:1 | 52.3%, 2.52:1 die, 2.55:1 core (met) | R24 |
 | Flat hold at FF, every boundary | +7.2 ps worst | at least 0 ps | not measured at the new outline | |
@@ -119,7 +120,7 @@ check out b838a7b in a fresh clone and run `make signoff`, which rebuilds
 both levels from the committed files in about 100 minutes.
 
 The main branch carries the hold budget recovery, which is **not signed off
-yet**, and `signoff/pending` lists what is open:
+yet at the column**, and `signoff/pending` lists what is open:
 
 - The hop hold budget comes from flat timing of the built column (R23): at
   most 0.4 ps between neighbouring tiles' mean arrivals and 5.6 ps of trunk
@@ -137,10 +138,21 @@ yet**, and `signoff/pending` lists what is open:
   enable's own nets are kept out of hold repair.
 - The tile is 148.61 x 58.86 um (8,747 um2), 52.3% utilized, in a tile
   pitch of 60.48 um with a 1.62 um channel; its pins keep their x positions
-  and edges, and its M6 straps are centred on the core. Rebuilt from
-  synthesis at commit 52fb3b6 (R24), `signoff run` passed 27 of its 28
-  checks and failed only `record`, since its figures moved: setup +57.8 ps
-  at SS, hold +4.4 ps at FF, IR drop 0.29%, power 18.15 mW.
+  and edges, and its M6 straps are centred on the core. In the clean run of
+  commit addc6af (R27), `signoff run signoff/xeq_tile.toml --record` gave
+  **SIGNOFF PASS on `xeq_tile`** (26 checks passed; lock, frozen, macros,
+  antenna, rebuilt, levels, faults and record not applicable), with the
+  figures of R24: setup +57.8 ps at SS, hold +4.4 ps at FF, power
+  18.149 mW, cell area 4,430 um2.
+- The column's detailed route could end on a few markers that the router
+  does not leave (2 on the scan enable net over tile 0's west edge). A
+  scripted repair stage now routes the nets in any marker again with every
+  other wire in place; on the stuck database it left none (R26).
+- The head's clock branch ran on M6 among the head's signals and, once
+  extracted, came 51 ps after the trunk at FF, so tile 0 to head missed hold
+  by 14.7 ps (R26). The trunk stage now gives the trunk's and the branch's
+  nets four times the minimum spacing; this makes the column's detailed
+  route about four times slower (R26).
 - CI (`.ci/run`, which runs `make ci`) passed in a clean clone of commit
   e9268e1 with an empty HOME in 802 s.
 - `make tile-picture` draws the tile's placement by function
@@ -148,25 +160,22 @@ yet**, and `signoff/pending` lists what is open:
 
 Open:
 
-- The column has not been rebuilt and signed off on the new tile. Its first
-  route stopped converging at 71 markers, where tile 0's bus wires met the
-  column's own M5 straps in the 1.62 um channel under the head. With the
-  column's M5 straps on the tile's strap columns, the second route cleared
-  those and stopped at 2 markers on one net: the column's `scan_enable`
-  branch into tile 0's west pin, an M6 short against the tile and a V6 cut
-  spacing at (9.1, 435.5) um. That is not yet mended, so column power, flat
-  hold at every boundary, the head's clock balance, the clock-tree arcs, the
-  IR drop and the hand-off set at the new outline are not measured.
-  `signoff/xeq_column.bumps.toml` was written from that build's power grid.
-- Tile power fell 2.8%, not 5%: ordering the chains by clock leaf took the
-  scan wiring from about 10 to 34 mm, which took back most of what the hold
-  cells saved. A chain order with shorter jumps between leaves was not tried.
+- The column at the new outline is not signed off. The clean run of commit
+  addc6af (R27) had routed it to 2 markers when this README was written, and
+  its repair, final stage, hand-off set and sign-off had not run. Column
+  power, flat hold at every boundary, the head's clock balance, the
+  clock-tree arcs and the IR drop at the new outline are therefore not
+  measured, and the head branch's spacing rule is judged by prediction only
+  (R26: with the coupling cut to a quarter, the two taps came within 1 ps).
+- Tile power fell 2.8%, not 5%. Ordering the chains by clock leaf took the
+  scan wiring from about 10 to 34 mm; two other orders at the tree stage
+  read 24.0 and 29.6 mm against 9.3 mm for the placement stitch, since the
+  tree's 873 leaves are 11 um wide and 3 um high at the median (R25).
 - 1,204 bus port buffers are delay cells, against at most 990. The tile's own
   input check needs about 20 ps at FF at a minimum input delay of 0 ps, more
   than a port buffer gives.
-- No clean `make signoff` and no `signoff run --release` has run at the new
-  outline, so there is no release 2.0, and `runs/signoff.csv` still holds
-  release 1.1's figures.
+- No `signoff run --release` has run at the new outline, so there is no
+  release 2.0, and `runs/signoff.csv` still holds release 1.1's figures.
 - `signoff run --only power,ir` cannot judge the first grid before routing:
   it extracts from routes and stopped with "extraction found no routed net"
   on the placed tile, so the R19 case was judged on the routed tile.
