@@ -30,6 +30,18 @@ Column
 The column's first stages ran from 18:11 to 18:25. Its detailed route, with
 the trunk and head branch nets at four times the minimum spacing, took
 26 min 45 s for the first pass (28 GB), 30 min 20 s for the second, and
-reached 2 markers at the twelfth. The route repair, the final stage, the
-hand-off set, the column's sign-off and the project's own checks had not
-ended when this record was written, so the run gives no column verdict.
+ended at 2 markers after 4,764 s: the same two on the scan enable net over
+tile 0's west edge as in R26. The route repair stage destroyed that net's
+wires and routed again; 11 minutes into its pass (40%, 38 markers, 29 GB)
+the detailed router stopped with DRT-1231, "Pin spine_up_data[102]_reg/SE
+does not have access point", on a net the repair had not touched. The stage
+failed, so ``handoff`` failed at 19:58, and ``signoff-column``,
+``check-handoff`` and ``check-scan`` failed after it for want of a column
+database. The run was stopped at 20:30, when ``check-powercycle`` began to
+build the column again. The run gives no column verdict, and no column
+figure at the new outline.
+
+The repair stage now catches DRT-1231, destroys the wires of the net on the
+named pin too and starts the pass again, at most three times
+(``flow/column/route_repair.tcl``). It was started on this run's routed
+database at 20:26; see the README for how far it got.

@@ -34,13 +34,28 @@ foreach name [route_marker_nets $report_dir/route_drc.rpt $markers] {
 if {$markers && ![dict size $nets]} { error "$markers markers name no signal net" }
 set log [open $report_dir/route_repair.txt w]
 puts $log "$markers markers after detailed route, on [dict size $nets] nets: [dict keys $nets]"
+# A routed net whose pin the second pass finds without an access point stops
+# it (DRT-1231, seen on a scan enable pin of the head with the trunk's spacing
+# rule in place). That net loses its wires too, and the pass starts again, at
+# most three times.
 if {$markers} {
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     set_routing_layers -signal M2-M7
     set_thread_count 8
-    detailed_route -output_drc $report_dir/route_repair_drc.rpt -verbose 1
+    for {set attempt 1} {1} {incr attempt} {
+        set output ""
+        if {![catch {tee -variable output [list detailed_route -output_drc $report_dir/route_repair_drc.rpt -verbose 1]} message]} break
+        if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} { error $message }
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {"\\" ""} $pin]] }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 on $pin, which is not a connected pin: $message" }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts $log "pin $pin had no access point: [$net getName] routed again"
+        puts "pin $pin had no access point: [$net getName] routed again"
+    }
     set_thread_count $thread_count
     set markers [detailed_route_num_drvs]
 }

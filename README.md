@@ -105,10 +105,11 @@ CI runs `.ci/run`, which calls `make ci`: `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the tile flow through
 placement with its floorplan and scan check (and that check's bad-input
 case), `signoff run --early` on the placed tile and the synthesized column,
-and the SLVT share and after-reset unknown checks. It took 13 minutes (801 s)
-here, in a clean clone of commit 3a923d2 with an empty HOME. The full
-sign-off of every level is `make signoff`, which takes about 100 minutes and runs outside
-CI.
+and the SLVT share and after-reset unknown checks. It took 16 minutes (933 s)
+here, in a clean clone of commit c2a8d37 with an empty HOME. The full
+sign-off of every level is `make signoff`, which runs outside CI. It took
+about 100 minutes at release 1.1 (R21); with the column's spacing rule its
+column route alone took 80 minutes (R27).
 
 ## Status
 
@@ -154,19 +155,26 @@ yet at the column**, and `signoff/pending` lists what is open:
   nets four times the minimum spacing; this makes the column's detailed
   route about four times slower (R26).
 - CI (`.ci/run`, which runs `make ci`) passed in a clean clone of commit
-  e9268e1 with an empty HOME in 802 s.
+  c2a8d37 with an empty HOME in 933 s.
 - `make tile-picture` draws the tile's placement by function
   (`runs/r21_tile_function.png`, `runs/r24_tile_function.png`).
 
 Open:
 
-- The column at the new outline is not signed off. The clean run of commit
-  addc6af (R27) had routed it to 2 markers when this README was written, and
-  its repair, final stage, hand-off set and sign-off had not run. Column
-  power, flat hold at every boundary, the head's clock balance, the
-  clock-tree arcs and the IR drop at the new outline are therefore not
-  measured, and the head branch's spacing rule is judged by prediction only
-  (R26: with the coupling cut to a quarter, the two taps came within 1 ps).
+- The column at the new outline is not signed off. In the clean run of
+  commit addc6af (R27) its route ended on the 2 markers of R26, and the
+  route repair stage then stopped with DRT-1231 (a head scan enable pin
+  without an access point, on a net it had not touched), so the hand-off
+  set, the column's sign-off and the own checks that need the column
+  failed. The repair stage now routes such a net again and retries, at most
+  three times; that change has not completed a run (R27). Column power, flat
+  hold at every boundary, the head's clock balance, the clock-tree arcs and
+  the IR drop at the new outline are therefore not measured, and the head
+  branch's spacing rule is judged by prediction only (R26: with the coupling
+  cut to a quarter, the two taps came within 1 ps).
+- With the spacing rule the column's detailed route takes about 80 minutes
+  (R27) instead of about 20, and a clean `make signoff` about two and a half
+  hours instead of 100 minutes.
 - Tile power fell 2.8%, not 5%. Ordering the chains by clock leaf took the
   scan wiring from about 10 to 34 mm; two other orders at the tree stage
   read 24.0 and 29.6 mm against 9.3 mm for the placement stitch, since the
