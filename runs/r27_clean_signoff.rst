@@ -43,5 +43,9 @@ figure at the new outline.
 
 The repair stage now catches DRT-1231, destroys the wires of the net on the
 named pin too and starts the pass again, at most three times
-(``flow/column/route_repair.tcl``). It was started on this run's routed
-database at 20:26; see the README for how far it got.
+(``flow/column/route_repair.tcl``). Started on this run's routed database
+at 20:26 (commit 72c55a9), the stage met the same DRT-1231 on the same pin
+at 20:37, logged "pin spine_up_data\[102\]_reg/SE had no access point:
+net5156 routed again" and started the pass again at 20:42. That pass had not
+ended when this record was committed, so whether it leaves the column clean
+is not known.

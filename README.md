@@ -167,7 +167,8 @@ Open:
   without an access point, on a net it had not touched), so the hand-off
   set, the column's sign-off and the own checks that need the column
   failed. The repair stage now routes such a net again and retries, at most
-  three times; that change has not completed a run (R27). Column power, flat
+  three times. On R27's routed database it caught the error, routed that
+net again and restarted the pass, which had not ended at this commit (R27). Column power, flat
   hold at every boundary, the head's clock balance, the clock-tree arcs and
   the IR drop at the new outline are therefore not measured, and the head
   branch's spacing rule is judged by prediction only (R26: with the coupling
