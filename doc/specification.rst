@@ -270,7 +270,9 @@ therefore gives the trunk and branch nets a non-default rule of four times
 the minimum spacing. Without it, the first column at the R24 outline had
 13 to 21 fF of coupling on each 120 um branch stage against under 1 fF on
 the trunk's; the branch's tap came 51 ps after the trunk's at FF, and tile 0
-to head missed hold by 14.7 ps.
+to head missed hold by 14.7 ps. With the coupling of the branch's nets cut
+to a quarter in that extraction, the taps came within 1 ps (R26); the
+column built with the rule has not yet been extracted and timed (R27).
 
 Hold repair in the tile
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -25,8 +25,9 @@ The signed-off release is 1.1 (commit b838a7b, see Status). The release
 table below gives its figures, from one `make signoff` in a clean clone of
 commit d64303f (R21). The main branch carries the hold budget recovery: the
 tile is rebuilt (R24) and signed off again in a clean run of commit addc6af
-(R27), and the column at the new outline is rebuilt there too (R26, R27) but
-not yet signed off, so the column figures below are release 1.1's.
+(R27). The column at the new outline was routed there, but its route
+repair had not completed (R26, R27), so it is not signed off and the column
+figures below are release 1.1's.
 
 Hold budget recovery, this job's own targets beside the locked limits:
 
