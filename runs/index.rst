@@ -36,4 +36,6 @@ R24   xeq_tile      sign-off     +57.8    0     +4.4 FF  0        0     4,430   
 R25   xeq_tile      scan order   n/a      n/a   n/a      n/a      n/a   n/a            2d81a7a
 R26   xeq_column    route        +43.3    0     -14.7 FF 0        0     n/a            90766df
 R27   xeq_tile      clean run    +57.8    0     +4.4 FF  0        0     4,430          addc6af
+R28   xeq_tile      clean run    +57.8    0     +4.4 FF  0        0     4,430          ea25565
+R29   xeq_tile      power trials +68.5    0     +1.0 FF  0        0     4,307          ea25565
 ===== ============= ============ ======== ===== ======== ======== ===== ============== ============

@@ -24,19 +24,19 @@ dark grey on `VSS`.
 The signed-off release is 1.1 (commit b838a7b, see Status). The release
 table below gives its figures, from one `make signoff` in a clean clone of
 commit d64303f (R21). The main branch carries the hold budget recovery: the
-tile is rebuilt (R24) and signed off again in a clean run of commit addc6af
-(R27). The column at the new outline was routed there, but its route
-repair had not completed (R26, R27), so it is not signed off and the column
-figures below are release 1.1's.
+tile is rebuilt (R24) and signed off again in clean runs of commits addc6af
+(R27) and ea25565 (R28). The column at the new outline was routed in both,
+but its route repair had not completed (R26 to R28), so it is not signed off
+and the column figures below are release 1.1's.
 
 Hold budget recovery, this job's own targets beside the locked limits:
 
 | Figure | Release 1.1 (R21) | Target | Now | Run |
 |---|---|---|---|---|
 | Tile hold buffers and delay cells | 9,322 | at most 4,661 | 2,799 (met) | R24 |
-| Bus port buffers made delay cells | 1,980 | at most 990 | 1,204 (missed) | R24 |
+| Bus port buffers made delay cells | 1,980 | at most 990 | 1,204 (missed; 1,051 in the R29 trial tree) | R24, R29 |
 | Tile routed cells | 31,111 | at most 26,000 | 25,320 (met) | R24 |
-| Tile power on the workload | 18.67 mW | at least 5% lower | 18.149 mW, 2.8% lower (missed; R25 tried two more chain orders) | R24, R27 |
+| Tile power on the workload | 18.67 mW | at least 5% lower | 18.149 mW, 2.8% lower (missed); a trial tree without dummy loads read 16.476 mW but fails the clock slew limit | R24, R28, R29 |
 | Column power on the workload | 163.2 mW | at least 4% lower | not measured | |
 | Tile utilization and aspect | 52.6%, 2.33:1 | 51 to 53%, 2.4 to 2.6:1 | 52.3%, 2.52:1 die, 2.55:1 core (met) | R24 |
 | Flat hold at FF, every boundary | +7.2 ps worst | at least 0 ps | not measured at the new outline | |
@@ -141,10 +141,10 @@ yet at the column**, and `signoff/pending` lists what is open:
 - The tile is 148.61 x 58.86 um (8,747 um2), 52.3% utilized, in a tile
   pitch of 60.48 um with a 1.62 um channel; its pins keep their x positions
   and edges, and its M6 straps are centred on the core. In the clean run of
-  commit addc6af (R27), `signoff run signoff/xeq_tile.toml --record` gave
-  **SIGNOFF PASS on `xeq_tile`** (26 checks passed; lock, frozen, macros,
-  antenna, rebuilt, levels, faults and record not applicable), with the
-  figures of R24: setup +57.8 ps at SS, hold +4.4 ps at FF, power
+  commits addc6af (R27) and ea25565 (R28), `signoff run
+  signoff/xeq_tile.toml --record` gave **SIGNOFF PASS on `xeq_tile`** (26
+  checks passed; lock, frozen, macros, antenna, rebuilt, levels, faults and
+  record not applicable), both with the figures of R24: setup +57.8 ps at SS, hold +4.4 ps at FF, power
   18.149 mW, cell area 4,430 um2.
 - The column's detailed route could end on a few markers that the router
   does not leave (2 on the scan enable net over tile 0's west edge). A
@@ -162,25 +162,29 @@ yet at the column**, and `signoff/pending` lists what is open:
 
 Open:
 
-- The column at the new outline is not signed off. In the clean run of
-  commit addc6af (R27) its route ended on the 2 markers of R26, and the
-  route repair stage then stopped with DRT-1231 (a head scan enable pin
-  without an access point, on a net it had not touched), so the hand-off
-  set, the column's sign-off and the own checks that need the column
-  failed. The repair stage now routes such a net again and retries, at most
-  three times. On R27's routed database it caught the error, routed that
-net again and restarted the pass, which had not ended at this commit (R27). Column power, flat
-  hold at every boundary, the head's clock balance, the clock-tree arcs and
-  the IR drop at the new outline are therefore not measured, and the head
-  branch's spacing rule is judged by prediction only (R26: with the coupling
-  cut to a quarter, the two taps came within 1 ps).
-- With the spacing rule the column's detailed route takes about 80 minutes
-  (R27) instead of about 20, and a clean `make signoff` about two and a half
-  hours instead of 100 minutes.
-- Tile power fell 2.8%, not 5%. Ordering the chains by clock leaf took the
-  scan wiring from about 10 to 34 mm; two other orders at the tree stage
-  read 24.0 and 29.6 mm against 9.3 mm for the placement stitch, since the
-  tree's 873 leaves are 11 um wide and 3 um high at the median (R25).
+- The column at the new outline is not signed off. In the clean runs of
+  commits addc6af (R27) and ea25565 (R28) its route ended on the 2 markers
+  of R26, and the route repair stage then met DRT-1231 (a head scan enable
+  pin without an access point, on a net it had not touched). Since 72c55a9
+  the stage routes such a net again and retries, at most three times; in
+  R28 it did so and restarted its pass, which had not ended at this commit.
+  Column power, flat hold at every boundary, the head's clock balance, the
+  clock-tree arcs and the IR drop at the new outline are therefore not
+  measured, and the head branch's spacing rule is judged by prediction only
+  (R26: with the coupling cut to a quarter, the two taps came within 1 ps).
+  `flow/column/hold_eco.tcl`, an RVT swap of head cells on the paths that
+  still miss hold in the routed column, is written for the case that the
+  rule does not close it; it is not in the flow and has not run.
+- With the spacing rule the column's detailed route took 80 minutes in R27
+  and 146 in R28 (with two tile trials beside it) instead of about 20, and
+  each pass of the route repair about an hour, so a clean `make signoff`
+  takes over four hours on this machine.
+- Tile power fell 2.8%, not 5%. The chain order is not the cause: the
+  placement stitch kept read 18.068 mW for 2,816 more hold buffers (R29).
+  The cause is the clock tree, 1,686 cells for 6,773 flops, 536 of them
+  dummy loads (3.89 mW). A tree without dummy loads and with clusters of up
+  to 40 flops read 16.476 mW (11.8% lower), but its largest leaves broke the
+  60 ps clock slew limit at TT (84.4 ps), so it is not in the flow (R29).
 - 1,204 bus port buffers are delay cells, against at most 990. The tile's own
   input check needs about 20 ps at FF at a minimum input delay of 0 ps, more
   than a port buffer gives.
