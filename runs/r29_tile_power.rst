@@ -80,7 +80,44 @@ The full ``signoff run signoff/xeq_tile.toml`` on attempt 4 (without
 - ``record``: the figures moved against ``runs/signoff.csv`` (release 1.1),
   as expected without ``--record``.
 
-Attempt 4 is therefore not in the flow as it stands. A build with clusters
-of at most 24 flops over at most 40 um, still without dummy loads, was
-started from the same placement; its result is in the next section if it
-ended before this record was committed.
+Attempt 4 is therefore not in the flow as it stands.
+
+Attempt 4b: clusters of at most 24 flops over at most 40 um
+-----------------------------------------------------------
+
+The same build with ``-sink_clustering_size 24
+-sink_clustering_max_diameter 40 -dont_use_dummy_load``, from the same
+placement, judged by ``signoff run signoff/xeq_tile.toml --only
+clocks,power,timing``: SIGNOFF PARTIAL with every judged check passing
+(clocks 10 of 10, slack, corners, electrical, constrained, sdc, power).
+
+================================ ============ ============
+Figure                           R28 tile     attempt 4b
+================================ ============ ============
+power on the workload            18.149 mW    16.643 mW
+  against release 1.1 (18.67)    -2.8%        -10.9%
+clock tree cells                 1,686        962
+clock tree power                 3.886 mW     2.481 mW
+port buffer power                2.186 mW     2.026 mW
+hold and delay cells             2,799        2,680
+bus port delay cells             1,204        1,584
+hold buffers (tree, global rt.)  369, 1,226   372, 724
+routed cells                     25,320       24,098
+cell area                        4,430.1 um2  4,318.2 um2
+utilization                      52.3%        51.0%
+setup at SS (sign-off)           +57.8 ps     +75.3 ps
+hold at FF (sign-off)            +4.4 ps      +1.9 ps
+clock pin slew at TT             21.3 ps      52.3 ps (at most 60)
+clock skew                       37.2 ps      61.4 ps (at most 80)
+port skew                        11.8 ps      42.3 ps
+================================ ============ ============
+
+Attempt 4b meets the tile power target on the tile alone, with the clock
+slew and skew limits met. It costs skew: without dummy loads the tree
+balances its branches less well, the registers spread over 61 ps instead
+of 37 ps, and 380 more bus port buffers became delay cells, away from the
+target of at most 990. How the wider spread inside each tile meets the hop
+hold budget at the column is not known, since no column was built on it.
+Its full sign-off run on the tile was started and had not ended when this
+record was committed. It is not in the flow at this commit: adopting it
+means a column build on it and a new clean run.

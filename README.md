@@ -36,7 +36,7 @@ Hold budget recovery, this job's own targets beside the locked limits:
 | Tile hold buffers and delay cells | 9,322 | at most 4,661 | 2,799 (met) | R24 |
 | Bus port buffers made delay cells | 1,980 | at most 990 | 1,204 (missed; 1,051 in the R29 trial tree) | R24, R29 |
 | Tile routed cells | 31,111 | at most 26,000 | 25,320 (met) | R24 |
-| Tile power on the workload | 18.67 mW | at least 5% lower | 18.149 mW, 2.8% lower (missed); a trial tree without dummy loads read 16.476 mW but fails the clock slew limit | R24, R28, R29 |
+| Tile power on the workload | 18.67 mW | at least 5% lower | 18.149 mW, 2.8% lower (missed); a trial tree without dummy loads read 16.643 mW (10.9% lower) on the tile alone, not yet in the flow | R24, R28, R29 |
 | Column power on the workload | 163.2 mW | at least 4% lower | not measured | |
 | Tile utilization and aspect | 52.6%, 2.33:1 | 51 to 53%, 2.4 to 2.6:1 | 52.3%, 2.52:1 die, 2.55:1 core (met) | R24 |
 | Flat hold at FF, every boundary | +7.2 ps worst | at least 0 ps | not measured at the new outline | |
@@ -184,7 +184,11 @@ Open:
   The cause is the clock tree, 1,686 cells for 6,773 flops, 536 of them
   dummy loads (3.89 mW). A tree without dummy loads and with clusters of up
   to 40 flops read 16.476 mW (11.8% lower), but its largest leaves broke the
-  60 ps clock slew limit at TT (84.4 ps), so it is not in the flow (R29).
+  60 ps clock slew limit at TT (84.4 ps). With clusters of at most 24 over
+  40 um the tile read 16.643 mW (10.9% lower) with every judged clock limit
+  met, but with 61.4 ps of skew against 37.2 ps and 1,584 bus delay cells
+  against 1,204 (R29, attempt 4b). It is not in the flow: a column must be
+  built on it first.
 - 1,204 bus port buffers are delay cells, against at most 990. The tile's own
   input check needs about 20 ps at FF at a minimum input delay of 0 ps, more
   than a port buffer gives.
