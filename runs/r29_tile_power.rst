@@ -121,3 +121,9 @@ hold budget at the column is not known, since no column was built on it.
 Its full sign-off run on the tile was started and had not ended when this
 record was committed. It is not in the flow at this commit: adopting it
 means a column build on it and a new clean run.
+
+``runs/r29_tile_final.png`` is attempt 4b's routed layout, drawn by the
+finish stage. ``make tile-picture`` stopped on it with "no cell matches the
+rules for clock dummy loads": the picture fails on an empty class by
+design, so a flow that adopts this tree must drop that class from
+``flow/tile/picture.py`` and from its bad-input cases.
