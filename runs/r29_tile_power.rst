@@ -118,8 +118,10 @@ balances its branches less well, the registers spread over 61 ps instead
 of 37 ps, and 380 more bus port buffers became delay cells, away from the
 target of at most 990. How the wider spread inside each tile meets the hop
 hold budget at the column is not known, since no column was built on it.
-Its full sign-off run on the tile was started and had not ended when this
-record was committed. It is not in the flow at this commit: adopting it
+Its full ``signoff run signoff/xeq_tile.toml`` (without ``--record``) gave
+27 checks passed and one failed, ``record``, because its figures moved
+against ``runs/signoff.csv`` (release 1.1's) as expected; drc, lvs, ir,
+mutants, gatesim and every other check passed. It is not in the flow at this commit: adopting it
 means a column build on it and a new clean run.
 
 ``runs/r29_tile_final.png`` is attempt 4b's routed layout, drawn by the

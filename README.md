@@ -187,8 +187,9 @@ Open:
   60 ps clock slew limit at TT (84.4 ps). With clusters of at most 24 over
   40 um the tile read 16.643 mW (10.9% lower) with every judged clock limit
   met, but with 61.4 ps of skew against 37.2 ps and 1,584 bus delay cells
-  against 1,204 (R29, attempt 4b). It is not in the flow: a column must be
-  built on it first.
+  against 1,204 (R29, attempt 4b); its full tile sign-off failed only
+  `record`, since its figures moved. It is not in the flow: a column must
+  be built on it first.
 - 1,204 bus port buffers are delay cells, against at most 990. The tile's own
   input check needs about 20 ps at FF at a minimum input delay of 0 ps, more
   than a port buffer gives.
