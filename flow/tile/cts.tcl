@@ -26,9 +26,15 @@ detailed_placement
 # Build the tree from the clock pin with LVT buffers
 # The tree keeps the default wire rules. The stock double-spaced rule is not
 # needed over spans this short, and the tile routes clean without it.
+# Sinks are clustered by at most 24 within 40 um and the tree takes no dummy
+# loads. With the stock clustering the tree had 1,686 cells for 6,773 flops,
+# 536 of them dummy loads, and drew 3.89 mW of the tile's 18.15 mW; with this
+# it has 962 cells and 2.48 mW (R29). Clusters of 40 broke the 60 ps clock
+# slew limit at TT on their leaves, clusters of 24 keep it.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+    -dont_use_dummy_load -repair_clock_nets -apply_ndr none
 detailed_placement
 
 # Order the scan chains by clock leaf, so that shift hops within a leaf need no hold buffer

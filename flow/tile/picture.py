@@ -63,7 +63,8 @@ NAME_RULES = [
     ("processor output flops", "port registers",
      rf"(^proc_(rx_data|rx_valid|sync_done)|\.u_port\.(rx_data|rx_valid)){INDEX}_reg$", None, None),
 ]
-OPTIONAL_RULES = {"clock delay buffers"}
+# The tree stage builds no dummy loads; the rule stays to class any that appear
+OPTIONAL_RULES = {"clock delay buffers", "clock dummy loads"}
 
 # Unnamed logic is told by the nets it drives and by the flops around it
 LINE_NET = re.compile(r"(^|\.)u_(send|select|receive|sync)_line\.")
