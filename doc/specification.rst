@@ -265,14 +265,24 @@ the tiles' at every corner rather than at their clock pins.
 The gap is measured below the trunk's last stage and the branch's tap, so the
 two must match above them once extracted. The branch copies the trunk's
 cells and stage lengths, but it runs on M6 through the head among the head's
-signals while the trunk runs alone on M7 over the tiles. The trunk stage
-therefore gives the trunk and branch nets a non-default rule of four times
-the minimum spacing. Without it, the first column at the R24 outline had
-13 to 21 fF of coupling on each 120 um branch stage against under 1 fF on
-the trunk's; the branch's tap came 51 ps after the trunk's at FF, and tile 0
-to head missed hold by 14.7 ps. With the coupling of the branch's nets cut
-to a quarter in that extraction, the taps came within 1 ps (R26); the
-column built with the rule has not yet been extracted and timed (R27).
+signals while the trunk runs alone on M7 over the tiles. On the first column
+at the R24 outline each 120 um branch stage carried 13 to 21 fF of coupling
+against under 1 fF on the trunk's; the branch's tap came 66 ps after tile
+0's clock pin at FF where the estimate had it 5 ps after, and tile 0 to head
+missed hold by 14.7 ps, 51.5 ps below its estimate (R26). A rule of four
+times the minimum spacing on the branch closed it (+5.1 ps at FF extracted,
+R28), but made the column's detailed route take 146 minutes and 30 GB, so
+the branch keeps the default rules. Instead:
+
+- the tree stage repairs hold with 51.5 ps more hold uncertainty on the
+  clock pins of the head registers that tile 0 feeds (the 1,057 spine and
+  barrier registers behind the clamps), so that their hold buffers are built
+  in the head, behind the clamps, from the measured difference;
+- the ECO stage on the routed and extracted column swaps the branch's cells
+  to SLVT or RVT, whichever count of them from the root gives the best hold
+  at FF with setup kept, and then swaps head cells on any path that still
+  misses hold at FF from LVT to RVT. A threshold-voltage twin has the same
+  footprint and pins, so no net is routed again.
 
 Hold repair in the tile
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -25,7 +25,10 @@ $(COLUMN)/keys/global_route.key: $(COLUMN)/cts/xeq_column.odb $(TILE)/views/xeq_
 $(COLUMN)/keys/route.key: $(COLUMN)/route/xeq_column.global.odb $(TILE_VIEWS) $(COLUMN_CLOCK) \
 		flow/column/route.tcl flow/column/route_repair.tcl flow/route_markers.tcl $(COLUMN_SDC) FORCE
 	$(key)
-$(COLUMN)/keys/final.key: $(COLUMN)/route/xeq_column.odb $(TILE)/views/xeq_tile.slow.lib flow/common.tcl \
+$(COLUMN)/keys/eco.key: $(COLUMN)/route/xeq_column.odb $(TILE_VIEWS) $(COLUMN_CLOCK) flow/column/eco.tcl \
+		$(COLUMN_SDC) FORCE
+	$(key)
+$(COLUMN)/keys/final.key: $(COLUMN)/route/xeq_column.eco.odb $(TILE)/views/xeq_tile.slow.lib flow/common.tcl \
 		flow/column/head.tcl flow/column/finish.tcl flow/image.py FORCE
 	$(key)
 $(COLUMN)/keys/gds.key: $(COLUMN)/final/xeq_column.def $(TILE)/views/xeq_tile.lef $(TILE_GDS) FORCE
@@ -48,6 +51,11 @@ $(COLUMN)/route/xeq_column.odb: $(COLUMN)/keys/route.key
 	OUT_DIR=$(COLUMN) TILE_DIR=$(TILE) $(OPENROAD) flow/column/route_repair.tcl > $(COLUMN)/logs/route_repair.log
 	@cat $(COLUMN)/reports/route_repair.txt
 	@cat $(COLUMN)/reports/route_slack.txt
+
+# Threshold-voltage ECO on the extracted wires: the head branch, then hold
+$(COLUMN)/route/xeq_column.eco.odb: $(COLUMN)/keys/eco.key
+	OUT_DIR=$(COLUMN) TILE_DIR=$(TILE) $(OPENROAD) flow/column/eco.tcl > $(COLUMN)/logs/eco.log
+	@cat $(COLUMN)/reports/eco.txt
 
 $(COLUMN)/final/xeq_column.odb: $(COLUMN)/keys/final.key
 	OUT_DIR=$(COLUMN) TILE_DIR=$(TILE) $(OPENROAD) flow/column/finish.tcl > $(COLUMN)/logs/finish.log

@@ -206,12 +206,38 @@ repair_timing -setup -setup_margin 10
 # cells give two to three times a BUFx2's delay for 1.4 times its area, so
 # they are freed for this repair only. A repair that needs more than 40% of
 # the cells as buffers is stopped, since the clock, not the data, is then wrong.
+#
+# The head registers that tile 0 feeds take more hold margin, for this repair
+# only. On the routed wires the head branch couples to the head's signals on
+# M6 and its tap comes later than the estimate has it, while the trunk on M7
+# comes earlier: the worst tile 0 to head path read +36.8 ps at the global-
+# route estimate and -14.7 ps extracted, 51.5 ps apart (R26). Those
+# registers' clock pins take that difference on top of the constraints' hold
+# uncertainty, so that their hold buffers are built here, in the head behind
+# the clamps, and the ECO stage mends the rest.
 unset_case_analysis [get_ports scan_enable]
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
+set sdc [read [set channel [open constraints/xeq_column.shared.sdc]]]
+close $channel
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+) } $sdc -> hold_uncertainty]} {
+    error "no hold uncertainty in constraints/xeq_column.shared.sdc"
+}
+set tile_0_hold_extra 51.5
+set tile_0_fed {}
+foreach end [find_timing_paths -from [get_pins {u_tile_0/up_out_* u_tile_0/sync_up_out}] -path_delay min \
+        -scenes fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e6] {
+    foreach pin [get_pins -of_objects [get_cells -of_objects [lindex [[$end path] pins] 0]]] {
+        if {[get_property $pin is_register_clock]} { lappend tile_0_fed $pin }
+    }
+}
+if {![llength $tile_0_fed]} { error "no head register clock pin behind tile 0" }
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $tile_0_hold_extra}] $tile_0_fed
+puts "[llength $tile_0_fed] head registers behind tile 0 at $tile_0_hold_extra ps more hold margin"
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 40} message]} {
     puts "warning: hold repair stopped: $message"
 }
+unset_clock_uncertainty -hold $tile_0_fed
 set_dont_use $hold_cells
 claim_head_cells
 detailed_placement

@@ -1,29 +1,39 @@
-# Column hold ECO on the routed database, by threshold voltage
-# Not wired into the flow and not yet run: written for the case where the
-# extracted column still misses hold at FF (R28). To use it, run it after
-# route_repair.tcl and let finish.tcl load route/xeq_column.eco.odb.
-# Hold that the extracted column still misses at the fast corner is mended
-# without new cells or wires: a combinational cell of the head on the failing
-# path changes from LVT or SLVT to its RVT twin, which has the same footprint,
-# pins and layout, so that no net is routed again. A cell is changed only
-# where the slow corner leaves it at least the setup reserve below. Each mode
-# of sign-off is timed in turn, one round after the other, until no hold miss
-# remains or no cell on a failing path can change. The stage never fails on a
-# miss that remains: sign-off judges the result. It fails on a setup miss
-# that it made.
+# Column ECO on the routed database, by threshold voltage
+# Two steps mend, on the extracted wires, what the placement estimate cannot
+# see, without new cells or wires: every change swaps a cell for its twin of
+# another threshold voltage, which has the same footprint, pins and layout, so
+# that no net is routed again.
+#
+# 1. The head branch. The branch snakes through the head on M6 among the
+#    head's signals, and its coupling there puts its tap tens of ps later at FF
+#    than the estimate that the tree stage balanced it by (R26: tile 0 to head
+#    missed hold by 14.7 ps). The first k cells of the branch, counted from
+#    the ungated root, change to SLVT (to bring the tap earlier) or to RVT (to
+#    make it later), for every k, and the choice with the best worst hold at
+#    FF in the functional mode is kept among those that leave the setup
+#    reserve at SS; with no gain of more than 0.5 ps the branch is left as it is.
+# 2. Hold that still misses at FF in any mode: a combinational head cell on
+#    the failing path changes from LVT or SLVT to RVT, where the slow corner
+#    leaves it the setup reserve, round after round until no miss remains or
+#    no cell on a failing path can change.
+#
+# The stage never fails on a hold miss that remains: sign-off judges the
+# result. It fails on a setup miss that it made, on a branch it cannot find,
+# and on a twin whose footprint differs.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/column/head.tcl
+source $::env(FLOW_DIR)/column/clock.tcl
 set out_dir $::env(OUT_DIR)
 set tile_dir $::env(TILE_DIR)
 set report_dir $out_dir/reports
 set corners {slow fast}
 set modes {func shift coloff}
-# Setup slack that a changed cell keeps at the slow corner; an RVT cell is
+# Setup slack that a change keeps at the slow corner, in ps; an RVT cell is
 # at most about 10 ps slower than its LVT twin at SS
-set setup_reserve 40e-12
+set setup_reserve 40.0
 set rounds 8
-stage_start "hold eco"
+stage_start eco
 
 load_corners $out_dir/route/xeq_column.odb $corners \
     [dict create slow $tile_dir/views/xeq_tile.slow.lib fast $tile_dir/views/xeq_tile.fast.lib]
@@ -32,13 +42,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set ::clock_tree_built 1
 
-# The RVT twin of a combinational LVT or SLVT cell, or "" for any other
-proc rvt_twin {inst} {
-    set master [[$inst getMaster] getName]
-    if {[$inst isBlock] || [regexp {^(SDF|DFF|ICG|DLL|DHL|TAP|FILL|DECAP|TIE)} $master]} { return "" }
-    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem]} { return "" }
-    set twin [$::db findMaster ${stem}R]
+# The twin of a cell at another threshold voltage, or "" where there is none
+proc vt_twin {inst flavor} {
+    set master [$inst getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem]} { return "" }
+    set twin [$::db findMaster ${stem}$flavor]
     if {$twin eq "NULL"} { return "" }
+    if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+        error "[$twin getName] and [$master getName] differ in size"
+    }
     return $twin
 }
 
@@ -46,12 +58,73 @@ proc worst {scene side} {
     return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $side]}]
 }
 
-set log [open $report_dir/hold_eco.txt w]
+set log [open $report_dir/eco.txt w]
+
+# Step 1: the head branch, from the ungated root to its tap
+read_sdc_strict constraints/xeq_column.func.sdc
+set branch {}
+foreach inst [$block getInsts] {
+    if {[string match clock_head_match_* [$inst getName]]} { lappend branch $inst }
+}
+if {[llength $branch] != 1} { error "[llength $branch] head branch match cells, not 1" }
+while {1} {
+    set next ""
+    foreach iterm [[[output_iterm [lindex $branch end]] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match clock_head_* [[$iterm getInst] getName]]} {
+            set next [$iterm getInst]
+        }
+    }
+    if {$next eq ""} break
+    lappend branch $next
+}
+if {[llength $branch] < 2} { error "the head branch has [llength $branch] cells" }
+set tap [[lindex $branch end] getName]/Y
+set masters [lmap inst $branch { $inst getMaster }]
+puts $log "head branch: [lmap inst $branch { $inst getName }]"
+puts $log [format "%-14s %10s %10s %10s %10s %10s" choice "hold fast" "setup slow" "tap-tile0" "tap-tile0" ""]
+puts $log [format "%-14s %10s %10s %10s %10s" "" "ps" "ps" "slow ps" "fast ps"]
+# The branch cells are held against repair since the trunk stage; the hold is
+# lifted for each swap and put back
+proc swap_held {inst master} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $held
+}
+proc try_branch {flavor count} {
+    foreach inst $::branch master $::masters { swap_held $inst $master }
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [lindex $::branch $index]
+        set twin [vt_twin $inst $flavor]
+        if {$twin eq ""} { error "[[$inst getMaster] getName] has no $flavor twin" }
+        swap_held $inst $twin
+    }
+    set tap [pin_latency $::tap]
+    set tile [pin_latency u_tile_0/clk]
+    set result [list [worst fast min] [worst slow max] \
+        [expr {[dict get $tap slow] - [dict get $tile slow]}] [expr {[dict get $tap fast] - [dict get $tile fast]}]]
+    puts $::log [format "%-14s %10.1f %10.1f %10.1f %10.1f" "$flavor x $count" {*}$result]
+    return $result
+}
+set base [try_branch L 0]
+set best [list L 0 {*}$base]
+foreach flavor {SL R} {
+    for {set count 1} {$count <= [llength $branch]} {incr count} {
+        set result [try_branch $flavor $count]
+        lassign $result hold setup
+        if {$setup < $setup_reserve && $setup < [lindex $base 1]} continue
+        if {$hold > [lindex $best 2] + 0.5} { set best [list $flavor $count {*}$result] }
+    }
+}
+lassign $best flavor count
+try_branch $flavor $count
+puts $log "kept: the first $count branch cells as $flavor"
+
+# Step 2: head cells on paths that still miss hold at FF, to RVT
 set changed 0
 foreach mode $modes {
     read_sdc_strict constraints/xeq_column.$mode.sdc
-    set before [format "%s: hold at fast %.1f ps, setup at slow %.1f ps" $mode [worst fast min] [worst slow max]]
-    puts $log "before $before"
+    puts $log [format "before %s: hold at fast %.1f ps, setup at slow %.1f ps" $mode [worst fast min] [worst slow max]]
     for {set round 1} {$round <= $rounds} {incr round} {
         set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 \
             -endpoint_path_count 1 -slack_max 0]
@@ -63,19 +136,17 @@ foreach mode $modes {
             foreach pin $pins {
                 set cell [get_cells -quiet -of_objects $pin]
                 if {$cell eq ""} break
-                set inst_name [get_full_name $cell]
-                set inst [$block findInst $inst_name]
-                if {$inst eq "NULL" || [$inst isBlock]} break
-                set master [[$inst getMaster] getName]
-                if {[regexp {^(SDF|DFF|ICG|DLL)} $master]} break
-                if {[get_property $pin direction] ne "output"} continue
-                set twin [rvt_twin $inst]
-                if {$twin eq ""} continue
-                if {[get_property $pin slack_max] < $setup_reserve} continue
+                set inst [$block findInst [get_full_name $cell]]
+                if {$inst eq "NULL" || [[$inst getMaster] isBlock]} break
+                if {[regexp {^(SDF|DFF|ICG|DLL)} [[$inst getMaster] getName]]} break
+                if {[get_property $pin direction] ne "output" || [$inst getGroup] eq "NULL"} continue
+                if {![regexp {_(L|SL)$} [[$inst getMaster] getName]]} continue
+                set twin [vt_twin $inst R]
+                if {$twin eq "" || [get_property $pin slack_max] < $setup_reserve} continue
                 puts $log [format "  %s round %d: %s %s -> %s (hold %.1f ps at %s)" $mode $round \
-                    $inst_name $master [$twin getName] [expr {1e12 * [$end slack]}] \
+                    [$inst getName] [[$inst getMaster] getName] [$twin getName] [expr {1e12 * [$end slack]}] \
                     [get_full_name [lindex [[$end path] pins] 0]]]
-                $inst swapMaster $twin
+                swap_held $inst $twin
                 incr swaps
                 break
             }
@@ -83,27 +154,19 @@ foreach mode $modes {
         incr changed $swaps
         if {!$swaps} break
     }
-    set after [format "%s: hold at fast %.1f ps, setup at slow %.1f ps" $mode [worst fast min] [worst slow max]]
-    puts $log "after  $after"
-    puts "hold eco $after"
-    if {[worst slow max] < 0} {
-        close $log
-        error "hold eco left setup negative in $mode"
-    }
+    puts $log [format "after  %s: hold at fast %.1f ps, setup at slow %.1f ps" $mode [worst fast min] [worst slow max]]
 }
 # A later mode's changes can slow an earlier mode's paths
+set failed {}
 foreach mode $modes {
     read_sdc_strict constraints/xeq_column.$mode.sdc
-    set final [format "%s: hold at fast %.1f ps, setup at slow %.1f ps" $mode [worst fast min] [worst slow max]]
-    puts $log "final  $final"
-    if {[worst slow max] < 0} {
-        close $log
-        error "hold eco left setup negative in $mode"
-    }
+    puts $log [format "final  %s: hold at fast %.1f ps, setup at slow %.1f ps" $mode [worst fast min] [worst slow max]]
+    if {[worst slow max] < 0} { lappend failed $mode }
 }
-puts $log "$changed cells changed to RVT"
+puts $log "$changed head cells changed to RVT"
 close $log
-puts [exec cat $report_dir/hold_eco.txt]
+puts [exec cat $report_dir/eco.txt]
+if {[llength $failed]} { error "the ECO left setup negative in [join $failed {, }]" }
 
 write_db $out_dir/route/xeq_column.eco.odb
-stage_end "hold eco"
+stage_end eco

@@ -7,7 +7,7 @@ set tile_dir $::env(TILE_DIR)
 set report_dir $out_dir/reports
 stage_start finish
 
-load_checkpoint $out_dir/route/xeq_column.odb slow [list $tile_dir/views/xeq_tile.slow.lib]
+load_checkpoint $out_dir/route/xeq_column.eco.odb slow [list $tile_dir/views/xeq_tile.slow.lib]
 set block [ord::get_db_block]
 
 # Fill every row, and put the head's fill on VDD

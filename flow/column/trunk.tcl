@@ -176,25 +176,18 @@ puts "head branch matched by [lindex $best 0]"
 
 connect_supplies
 
-# Keep neighbours off the head branch
+# The head branch on routed wires
 # Over the tiles the trunk runs on M7 with nothing beside it, but the head
 # branch snakes through the head on M6 among the head's own signals. On the
 # first extracted column at the R24 outline each 120 um stage of the branch
 # carried 13 to 21 fF of coupling against under 1 fF on the trunk's, which put
-# the branch's tap 51 ps after the trunk's last stage at FF where the
-# estimate had it 10 ps before, and tile 0 to head missed hold by 14.7 ps.
-# With the coupling of those nets cut to a quarter in that extraction, the
-# two taps came within 1 ps. Four times the minimum spacing keeps the two
-# nearest tracks on each side free. The rule stays off the trunk, whose nets
-# end on the tiles' clock pins: with it there, the detailed router's second
-# pass took 29 GB and had not ended after 14 minutes.
-create_ndr -name clock_head_branch -spacing {*4} -width {*1}
-set spaced_nets {}
-foreach cell [lrange $branch 0 end-1] {
-    lappend spaced_nets [[[output_iterm [$block findInst $cell]] getNet] getName]
-}
-foreach name $spaced_nets { assign_ndr -ndr clock_head_branch -net $name }
-puts "[llength $spaced_nets] head branch nets at four times the minimum spacing"
+# the branch's tap 66 ps after tile 0's clock pin at FF where the estimate had
+# it 5 ps after, and tile 0 to head missed hold by 14.7 ps (R26). A rule of
+# four times the minimum spacing on the branch nets kept the neighbours off,
+# but the detailed route then took 146 minutes and 30 GB against about 30
+# minutes without it (R28), so the branch keeps the default rules and the
+# column's ECO stage (flow/column/eco.tcl) sets the branch's threshold voltage
+# on the extracted wires instead.
 
 # Keep repair off the trunk
 foreach cell [concat $trunk_cells $branch [list [$gate getName] [$root_buffer getName]]] {
