@@ -278,11 +278,17 @@ the branch keeps the default rules. Instead:
   clock pins of the head registers that tile 0 feeds (the 1,057 spine and
   barrier registers behind the clamps), so that their hold buffers are built
   in the head, behind the clamps, from the measured difference;
-- the ECO stage on the routed and extracted column swaps the branch's cells
-  to SLVT or RVT, whichever count of them from the root gives the best hold
-  at FF with setup kept, and then swaps head cells on any path that still
-  misses hold at FF from LVT to RVT. A threshold-voltage twin has the same
-  footprint and pins, so no net is routed again.
+- the ECO stage on the routed and extracted column balances the head's
+  registers to the tiles' again: it swaps the first k cells of the branch,
+  from the root, to SLVT or RVT, and keeps the k that brings the head's mean
+  register arrival nearest the tiles' (tile clock pins plus the tile view's
+  clock-tree mid-point) at the worse of SS and FF, with the setup reserve
+  kept at SS and no hold lost below 0 ps at FF. It then swaps head cells on
+  any path that still misses hold at FF from LVT to RVT. A threshold-voltage
+  twin has the same footprint and pins, so no net is routed again. In the
+  first column built this way the head's registers came 55 ps (SS) and
+  51 ps (FF) after the tiles' before the ECO, and flat timing read tile 0 to
+  head at -5.8 ps at FF (R30).
 
 Hold repair in the tile
 ~~~~~~~~~~~~~~~~~~~~~~~

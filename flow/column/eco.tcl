@@ -5,13 +5,17 @@
 # that no net is routed again.
 #
 # 1. The head branch. The branch snakes through the head on M6 among the
-#    head's signals, and its coupling there puts its tap tens of ps later at FF
-#    than the estimate that the tree stage balanced it by (R26: tile 0 to head
-#    missed hold by 14.7 ps). The first k cells of the branch, counted from
-#    the ungated root, change to SLVT (to bring the tap earlier) or to RVT (to
-#    make it later), for every k, and the choice with the best worst hold at
-#    FF in the functional mode is kept among those that leave the setup
-#    reserve at SS; with no gain of more than 0.5 ps the branch is left as it is.
+#    head's signals, and its coupling there makes it later on the extracted
+#    wires than on the estimate that the tree stage balanced the head's
+#    registers to the tiles' by: about 51 ps at SS and FF (R30), which the
+#    tree stage's extra hold margin behind tile 0 covers only for hold at FF.
+#    The first k cells of the branch, counted from the ungated root, change
+#    to SLVT (to bring the head earlier) or to RVT (to make it later), for
+#    every k, and the choice that brings the head's mean register arrival
+#    nearest the tiles' (tile clock pins plus the tile view's clock-tree
+#    mid-point) at the worse of SS and FF is kept, among those that keep the
+#    setup reserve at SS and lose no hold at FF below 0 ps. With no gain of
+#    more than 0.5 ps the branch is left as it is.
 # 2. Hold that still misses at FF in any mode: a combinational head cell on
 #    the failing path changes from LVT or SLVT to RVT, where the slow corner
 #    leaves it the setup reserve, round after round until no miss remains or
@@ -81,16 +85,18 @@ if {[llength $branch] < 2} { error "the head branch has [llength $branch] cells"
 set tap [[lindex $branch end] getName]/Y
 set masters [lmap inst $branch { $inst getMaster }]
 puts $log "head branch: [lmap inst $branch { $inst getName }]"
-puts $log [format "%-14s %10s %10s %10s %10s %10s" choice "hold fast" "setup slow" "tap-tile0" "tap-tile0" ""]
-puts $log [format "%-14s %10s %10s %10s %10s" "" "ps" "ps" "slow ps" "fast ps"]
-# The branch cells are held against repair since the trunk stage; the hold is
-# lifted for each swap and put back
-proc swap_held {inst master} {
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $inst swapMaster $master
-    $inst setDoNotTouch $held
+set head_registers {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+    set name [get_full_name $pin]
+    if {![string match u_tile_* $name]} { lappend head_registers $name }
 }
+set tile_insertion [dict create \
+    slow [liberty_clock_insertion $tile_dir/views/xeq_tile.slow.lib] \
+    fast [liberty_clock_insertion $tile_dir/views/xeq_tile.fast.lib]]
+set tile_pins [lmap tile {0 1 2 3 4 5 6 7} {format u_tile_%d/clk $tile}]
+puts $log "[llength $head_registers] head registers on clk"
+puts $log [format "%-10s %10s %10s %10s %10s %10s" choice "hold fast" "setup slow" "gap slow" "gap fast" "worst gap"]
+# Gap: the tiles' mean register arrival less the head's, in ps at each corner
 proc try_branch {flavor count} {
     foreach inst $::branch master $::masters { swap_held $inst $master }
     for {set index 0} {$index < $count} {incr index} {
@@ -99,21 +105,27 @@ proc try_branch {flavor count} {
         if {$twin eq ""} { error "[[$inst getMaster] getName] has no $flavor twin" }
         swap_held $inst $twin
     }
-    set tap [pin_latency $::tap]
-    set tile [pin_latency u_tile_0/clk]
-    set result [list [worst fast min] [worst slow max] \
-        [expr {[dict get $tap slow] - [dict get $tile slow]}] [expr {[dict get $tap fast] - [dict get $tile fast]}]]
-    puts $::log [format "%-14s %10.1f %10.1f %10.1f %10.1f" "$flavor x $count" {*}$result]
+    set head [mean_latency $::head_registers]
+    set tiles [mean_latency $::tile_pins]
+    set gaps {}
+    set worst 0.0
+    foreach corner {slow fast} {
+        set gap [expr {[dict get $tiles $corner] + [dict get $::tile_insertion $corner] - [dict get $head $corner]}]
+        lappend gaps $gap
+        set worst [expr {max($worst, abs($gap))}]
+    }
+    set result [list [worst fast min] [worst slow max] $worst]
+    puts $::log [format "%-10s %10.1f %10.1f %10.1f %10.1f %10.1f" "$flavor x $count" {*}[lrange $result 0 1] {*}$gaps $worst]
     return $result
 }
 set base [try_branch L 0]
+lassign $base base_hold base_setup
 set best [list L 0 {*}$base]
 foreach flavor {SL R} {
     for {set count 1} {$count <= [llength $branch]} {incr count} {
-        set result [try_branch $flavor $count]
-        lassign $result hold setup
-        if {$setup < $setup_reserve && $setup < [lindex $base 1]} continue
-        if {$hold > [lindex $best 2] + 0.5} { set best [list $flavor $count {*}$result] }
+        lassign [try_branch $flavor $count] hold setup gap
+        if {$setup < min($setup_reserve, $base_setup) || $hold < min($base_hold, 0.0)} continue
+        if {$gap < [lindex $best 4] - 0.5} { set best [list $flavor $count $hold $setup $gap] }
     }
 }
 lassign $best flavor count
