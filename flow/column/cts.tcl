@@ -206,18 +206,25 @@ repair_timing -setup -setup_margin 10
 # cells give two to three times a BUFx2's delay for 1.4 times its area, so
 # they are freed for this repair only. A repair that needs more than 40% of
 # the cells as buffers is stopped, since the clock, not the data, is then wrong.
-#
-# The head registers that tile 0 feeds take more hold margin, for this repair
-# only. On the routed wires the head branch couples to the head's signals on
-# M6 and its tap comes later than the estimate has it, while the trunk on M7
-# comes earlier: the worst tile 0 to head path read +36.8 ps at the global-
-# route estimate and -14.7 ps extracted, 51.5 ps apart (R26). Those
-# registers' clock pins take that difference on top of the constraints' hold
-# uncertainty, so that their hold buffers are built here, in the head behind
-# the clamps, and the ECO stage mends the rest.
 unset_case_analysis [get_ports scan_enable]
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 40} message]} {
+    puts "warning: hold repair stopped: $message"
+}
+
+# Repair hold again behind tile 0, with more margin on the functional paths
+# On the routed wires the head branch couples to the head's signals on M6
+# and its tap comes later than the estimate has it, while the trunk on M7
+# comes earlier: the worst tile 0 to head path read +36.8 ps at the global-
+# route estimate and -14.7 ps extracted, 51.5 ps apart (R26). The clock pins
+# of the head registers that tile 0 feeds take that difference on top of the
+# constraints' hold uncertainty for a second repair, so that their hold
+# buffers are built here, in the head behind the clamps. Scan enable is held
+# at 0 for it, since the margin on those clock pins reaches their scan
+# enable pins too: with scan enable free, hold buffers went onto the scan
+# enable nets and their slew reached 0.63 ns at SS against 0.32 (R30).
+set_case_analysis 0 [get_ports scan_enable]
 set sdc [read [set channel [open constraints/xeq_column.shared.sdc]]]
 close $channel
 if {![regexp {set_clock_uncertainty -hold ([0-9.]+) } $sdc -> hold_uncertainty]} {
@@ -235,7 +242,7 @@ if {![llength $tile_0_fed]} { error "no head register clock pin behind tile 0" }
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $tile_0_hold_extra}] $tile_0_fed
 puts "[llength $tile_0_fed] head registers behind tile 0 at $tile_0_hold_extra ps more hold margin"
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 40} message]} {
-    puts "warning: hold repair stopped: $message"
+    puts "warning: hold repair behind tile 0 stopped: $message"
 }
 unset_clock_uncertainty -hold $tile_0_fed
 set_dont_use $hold_cells

@@ -96,6 +96,14 @@ set tile_insertion [dict create \
 set tile_pins [lmap tile {0 1 2 3 4 5 6 7} {format u_tile_%d/clk $tile}]
 puts $log "[llength $head_registers] head registers on clk"
 puts $log [format "%-10s %10s %10s %10s %10s %10s" choice "hold fast" "setup slow" "gap slow" "gap fast" "worst gap"]
+# The branch cells are held against repair since the trunk stage; the hold is
+# lifted for each swap and put back
+proc swap_held {inst master} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $held
+}
 # Gap: the tiles' mean register arrival less the head's, in ps at each corner
 proc try_branch {flavor count} {
     foreach inst $::branch master $::masters { swap_held $inst $master }
