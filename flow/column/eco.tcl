@@ -94,7 +94,11 @@ set tile_insertion [dict create \
     slow [liberty_clock_insertion $tile_dir/views/xeq_tile.slow.lib] \
     fast [liberty_clock_insertion $tile_dir/views/xeq_tile.fast.lib]]
 set tile_pins [lmap tile {0 1 2 3 4 5 6 7} {format u_tile_%d/clk $tile}]
-puts $log "[llength $head_registers] head registers on clk"
+set head_sample {}
+for {set index 0} {$index < [llength $head_registers]} {incr index 32} {
+    lappend head_sample [lindex $head_registers $index]
+}
+puts $log "[llength $head_registers] head registers on clk, [llength $head_sample] in the sample"
 puts $log [format "%-10s %10s %10s %10s %10s %10s" choice "hold fast" "setup slow" "gap slow" "gap fast" "worst gap"]
 # The branch cells are held against repair since the trunk stage; the hold is
 # lifted for each swap and put back
@@ -113,7 +117,14 @@ proc try_branch {flavor count} {
         if {$twin eq ""} { error "[[$inst getMaster] getName] has no $flavor twin" }
         swap_held $inst $twin
     }
-    set head [mean_latency $::head_registers]
+    # The head's mean over every register is read once; each choice reads a
+    # sample of them and moves that mean by the sample's change
+    if {![info exists ::head_base]} {
+        set ::head_base [mean_latency $::head_registers]
+        set ::sample_base [mean_latency $::head_sample]
+    }
+    set sample [mean_latency $::head_sample]
+    set head [dict map {corner time} $::head_base { expr {$time + [dict get $sample $corner] - [dict get $::sample_base $corner]} }]
     set tiles [mean_latency $::tile_pins]
     set gaps {}
     set worst 0.0
