@@ -129,30 +129,34 @@ stitched in 18 chains of at most 377.
 14, the top of the range. The plan counted 27,000 cells a tile and 10,000 in
 the head, but this RTL synthesizes to 16,855 cells a tile (6,773 flip-flops
 and 182 clock gates among them) and 7,763 in the head, and no function is
-added or removed to meet the planned figure. The routed tile (R24) has 25,320
-cells, which divide by function as follows (``make tile-picture``, which
-draws them; release 1.1's tile, R21, for comparison).
+added or removed to meet the planned figure. The routed tile of the current flow
+(built as R29's attempt 4b) has 24,098 cells, which divide by function as
+follows (``make tile-picture``, which draws them; release 1.1's tile, R21,
+and the first tile at the new outline, R24, for comparison).
 
-=================================================== ======= =======
-Part                                                R21     R24
-=================================================== ======= =======
-bus registers                                         2,112   2,112
-offset lines (flip-flops, clock gates, read logic)    7,445   7,451
-receive crossbar                                      2,723   2,712
-port registers                                          290     290
-hold buffers and delay cells                          9,322   2,799
-port buffers                                          2,458   3,234
-clock tree (buffers and dummy loads)                  1,722   1,687
-other logic and repair buffers                        5,039   5,035
-routed total                                         31,111  25,320
-=================================================== ======= =======
+=================================================== ======= ======= =======
+Part                                                R21     R24     R29
+=================================================== ======= ======= =======
+bus registers                                         2,112   2,112   2,112
+offset lines (flip-flops, clock gates, read logic)    7,445   7,451   7,451
+receive crossbar                                      2,723   2,712   2,712
+port registers                                          290     290     290
+hold buffers and delay cells                          9,322   2,799   2,680
+port buffers                                          2,458   3,234   2,854
+clock tree (buffers and dummy loads)                  1,722   1,687     964
+other logic and repair buffers                        5,039   5,035   5,035
+routed total                                         31,111  25,320  24,098
+=================================================== ======= ======= =======
 
 Scan swaps each flip-flop for its scan twin in place and adds no cells. Of
-the 2,799 hold buffers and delay cells, 1,204 are bus input port buffers
+R24's 2,799 hold buffers and delay cells, 1,204 are bus input port buffers
 made delay cells (R21: 1,980), 776 are hold buffers ahead of the other bus
 input port buffers, 595 are on shift paths (R21: 4,081) and 224 elsewhere.
 The port buffers of R24 include the 776 bus inputs whose buffer stayed a
-buffer.
+buffer. R29's tree has no dummy loads (R24: 536) and clusters of at most 24
+flops; of its 2,680 hold buffers and delay cells, 1,584 are bus input port
+buffers made delay cells, 372 hold buffers came from the tree stage and 724
+from global route.
 
 Floorplan
 ---------
@@ -213,10 +217,15 @@ threshold voltage, so flip-flops and clock buffers are LVT.
 Part                        Insertion budget  Skew budget
 =========================== ================= ==============
 column trunk to tile pins   300 ps            20 ps
-tile tree                   250 ps            60 ps
-margin                      45 ps             20 ps
+tile tree                   250 ps            65 ps
+margin                      45 ps             15 ps
 total (limit)               595 ps            100 ps
 =========================== ================= ==============
+
+The tile tree's share of the skew budget is 65 ps from R29 on, taken
+from the margin: the tree without dummy loads and with clusters of at most
+24 flops over 40 um spreads the tile's registers over 61.4 ps at SS, against
+37.2 ps with the stock clustering (R29).
 
 Hop hold budget
 ~~~~~~~~~~~~~~~
@@ -274,10 +283,13 @@ times the minimum spacing on the branch closed it (+5.1 ps at FF extracted,
 R28), but made the column's detailed route take 146 minutes and 30 GB, so
 the branch keeps the default rules. Instead:
 
-- the tree stage repairs hold with 51.5 ps more hold uncertainty on the
-  clock pins of the head registers that tile 0 feeds (the 1,057 spine and
-  barrier registers behind the clamps), so that their hold buffers are built
-  in the head, behind the clamps, from the measured difference;
+- after its usual hold repair, the tree stage repairs hold again with
+  51.5 ps more hold uncertainty on the clock pins of the head registers that
+  tile 0 feeds (the 1,057 spine and barrier registers behind the clamps),
+  with scan enable held at 0, so that their hold buffers are built in the
+  head, behind the clamps, from the measured difference. With scan enable
+  free the margin reached those registers' scan enable pins, and a hold
+  buffer on a scan enable net drove 69 of them at 0.63 ns of slew (R30);
 - the ECO stage on the routed and extracted column balances the head's
   registers to the tiles' again: it swaps the first k cells of the branch,
   from the root, to SLVT or RVT, and keeps the k that brings the head's mean
