@@ -1,5 +1,5 @@
 # Column ECO on the routed database, by threshold voltage
-# Two steps mend, on the extracted wires, what the placement estimate cannot
+# Three steps mend, on the extracted wires, what the placement estimate cannot
 # see, without new cells or wires: every change swaps a cell for its twin of
 # another threshold voltage, which has the same footprint, pins and layout, so
 # that no net is routed again.
@@ -16,7 +16,9 @@
 #    mid-point) at the worse of SS and FF is kept, among those that keep the
 #    setup reserve at SS and lose no hold at FF below 0 ps. With no gain of
 #    more than 0.5 ps the branch is left as it is.
-# 2. Hold that still misses at FF in any mode: a combinational head cell on
+# 2. Slew: the driver of a net whose loads come within 5% of the Liberty
+#    limit goes to SLVT (see below).
+# 3. Hold that still misses at FF in any mode: a combinational head cell on
 #    the failing path changes from LVT or SLVT to RVT, where the slow corner
 #    leaves it the setup reserve, round after round until no miss remains or
 #    no cell on a failing path can change.
@@ -151,7 +153,54 @@ lassign $best flavor count
 try_branch $flavor $count
 puts $log "kept: the first $count branch cells as $flavor"
 
-# Step 2: head cells on paths that still miss hold at FF, to RVT
+# Step 2: drivers of nets whose loads near the slew limit, to SLVT
+# Sign-off holds every pin to the kit's Liberty maximum transition, 320 ps,
+# on its own extraction. A net of 96 AND3 loads behind one BUFx6f read
+# 322.5 ps at SS on the extracted column (R30) where the placement estimate
+# that repair_design used saw it within its margin. The driver of any net
+# with a load above 304 ps (5% below the limit) at either corner changes to
+# its SLVT twin, which drives harder in the same footprint. Clock nets,
+# tile pins and input ports are left alone.
+# Scan enable and scan mode are freed, since a net held constant by case
+# analysis reads a default slew (700 ps on scan enable nets) rather than its own.
+set slew_limit 320.0
+set slew_reserve 304.0
+read_sdc_strict constraints/xeq_column.func.sdc
+unset_case_analysis [get_ports {scan_enable scan_mode}]
+set faster 0
+foreach net [get_nets *] {
+    set driver ""
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} { set driver $pin; continue }
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $slew_reserve || $driver eq ""} continue
+    set inst [$block findInst [string map {"\\" ""} [get_full_name [get_cells -of_objects $driver]]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[regexp {^(clock_|clkbuf_|clkload)} [$inst getName]]} continue
+    set twin [vt_twin $inst SL]
+    if {$twin eq "" || [$inst getMaster] eq $twin} continue
+    puts $log [format "  %s %s -> %s (load slew %.1f ps)" [$inst getName] [[$inst getMaster] getName] [$twin getName] $worst]
+    swap_held $inst $twin
+    incr faster
+}
+puts $log "$faster drivers changed to SLVT for slew"
+set over 0
+foreach net [get_nets *] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} continue
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $slew_limit} {
+            if {$over < 10} { puts $log [format "  still %.1f ps at %s" $slew [get_full_name $pin]] }
+            incr over
+        }
+    }
+}
+puts $log "$over pins above $slew_limit ps after the change"
+
+# Step 3: head cells on paths that still miss hold at FF, to RVT
 set changed 0
 foreach mode $modes {
     read_sdc_strict constraints/xeq_column.$mode.sdc
