@@ -186,8 +186,10 @@ None does.
      - hold at FF on every tile 0 to head endpoint on the routed and
        extracted column: -14.7 ps on the first column at the new outline,
        where the head's clock branch carried the head's coupling (run R26);
-       the flat check (``make check-flat``) on the signed-off column is not
-       yet run
+       with the tree stage's second hold repair behind tile 0 and the
+       branch ECO, flat timing (``make hop-budget``) read +10.6 ps at FF,
+       run R30 build B; the flat check (``make check-flat``) on a signed-off
+       column is not yet run
    * - R21
      - The +90.5 ps of excess was read on the down bus only. The up bus
        joins lane ``L`` to lane ``L + 4`` and may hang on other leaves.

@@ -523,14 +523,26 @@ tile pins                as placed                    same edges and x positions
                                                       east and west pins on the
                                                       shorter edges
 tile pitch, channel      69.12 um, 5.40 um            60.48 um, 1.62 um
-column die               165.89 x 591.84 um           165.89 x 522.72 um (floorplan)
+column die               165.89 x 591.84 um           165.89 x 522.72 um
 tile hop inputs, min     -28 ps (-48 ps on the up     0 ps
 input delay              bus)
 tile hop outputs, min    -30 ps                       -30 ps
 output delay
+tile power, workload     18.67 mW                     16.643 mW (R31)
+tile clock skew, SS      31.0 ps                      61.4 ps (R31)
+head branch cells        LVT                          SLVT, set by the column's
+                                                      ECO stage (R30)
 ======================== ============================ ============================
 
 The column's bump rows follow from its height (``signoff/xeq_column.bumps.toml``).
-The tile's timing views are written as before, one corner a session, and the
-column's views, hand-off set and clock-tree arcs at the new outline are not
-yet built.
+The tile's timing views are written as before, one corner a session. The
+column's views and hand-off set at the new outline were built on the
+development builds of R30 (``make handoff``); the clock-tree arcs, IR drop
+and flat timing of the signed-off column are not yet recorded from a clean
+run. On R30's build B the head's registers are clocked 6.8 ps after the
+tiles' at SS and 35.1 ps after at FF (flat timing's mean arrivals), against
+the balance of release 1.1, so a path from a tile's registers into the head
+has more hold margin at FF and a path from the head into tile 0 less; flat
+timing read at least +10.6 ps of hold at FF at every boundary. Tile
+``scan_enable`` pins read 420 to 700 ps of slew on that build, from the one
+scan enable net down the west channel.

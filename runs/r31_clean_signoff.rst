@@ -1,0 +1,32 @@
+R31: clean sign-off run of commit f61430a
+=========================================
+
+``make signoff`` in a fresh clone of commit f61430a, with ``build/`` a plain
+folder, started 06:19 UTC (``SIGNOFF_RECORD=--record``, the default). The
+development builds of R30 ran beside it on 4 threads each. Earlier clean
+runs of 0e91cde, f5e9024 and de642f6 were stopped in their tile stages, as
+each of those commits was replaced by a fix to the column flow (R30).
+
+Tile
+----
+
+``tile-final`` passed at 07:20 (61 minutes). ``signoff run
+signoff/xeq_tile.toml -j 8 --record`` gave **SIGNOFF PASS on xeq_tile** at
+07:43: 26 checks passed; lock, frozen, macros, antenna, rebuilt, levels,
+faults and record not applicable. Its figures equal R29's attempt 4b, the
+tile of the same flow: die 8,747.1 um2, core 8,524.2 um2, cell area
+4,318.2 um2, setup +75.3 ps at SS, hold +1.9 ps at FF, power 16.643 mW,
+wire 283,776 um, 24,098 routed cells, clock skew 61.4 ps, clock pin slew
+52.3 ps at TT. The run rewrote 7 rows of ``runs/signoff.csv`` in its clone;
+they are not committed, since the column has not signed off.
+
+Column
+------
+
+The column's stages started after ``tile-final``. At this record's commit
+the ECO stage was running, after the tree, global route, detailed route and
+route repair had ended. The column follows the flow of R30's build B,
+whose sign-off failed ``electrical`` on 8 loads of one net at 322.5 ps
+against 320 ps; commit c9fc7e6 adds the ECO step that clears them, after
+this run's commit. The column's sign-off and the own checks of this run are
+therefore not recorded here.

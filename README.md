@@ -21,25 +21,24 @@ dark grey on `VSS`.
 
 ## Targets and results
 
-The signed-off release is 1.1 (commit b838a7b, see Status). The release
+The signed-off release is still 1.1 (commit b838a7b, see Status). The release
 table below gives its figures, from one `make signoff` in a clean clone of
-commit d64303f (R21). The main branch carries the hold budget recovery: the
-tile is rebuilt (R24) and signed off again in clean runs of commits addc6af
-(R27) and ea25565 (R28). The column at the new outline was routed in both,
-but its route repair had not completed (R26 to R28), so it is not signed off
-and the column figures below are release 1.1's.
+commit d64303f (R21). The main branch carries the hold budget recovery.
+Its tile gave SIGNOFF PASS in the clean run of commit f61430a (R31). Its
+column is built and judged on development builds (R30); the clean run's
+column had not finished at this commit, and release 2.0 is not declared.
 
 Hold budget recovery, this job's own targets beside the locked limits:
 
 | Figure | Release 1.1 (R21) | Target | Now | Run |
 |---|---|---|---|---|
-| Tile hold buffers and delay cells | 9,322 | at most 4,661 | 2,799 (met) | R24 |
-| Bus port buffers made delay cells | 1,980 | at most 990 | 1,204 (missed; 1,051 in the R29 trial tree) | R24, R29 |
-| Tile routed cells | 31,111 | at most 26,000 | 25,320 (met) | R24 |
-| Tile power on the workload | 18.67 mW | at least 5% lower | 18.149 mW, 2.8% lower (missed); a trial tree without dummy loads read 16.643 mW (10.9% lower) on the tile alone, not yet in the flow | R24, R28, R29 |
-| Column power on the workload | 163.2 mW | at least 4% lower | not measured | |
-| Tile utilization and aspect | 52.6%, 2.33:1 | 51 to 53%, 2.4 to 2.6:1 | 52.3%, 2.52:1 die, 2.55:1 core (met) | R24 |
-| Flat hold at FF, every boundary | +7.2 ps worst | at least 0 ps | not measured at the new outline | |
+| Tile hold buffers and delay cells | 9,322 | at most 4,661 | 2,680 (met) | R31 |
+| Bus port buffers made delay cells | 1,980 | at most 990 | 1,584 (missed; 1,204 with the stock tree, R24) | R31 |
+| Tile routed cells | 31,111 | at most 26,000 | 24,098 (met) | R31 |
+| Tile power on the workload | 18.67 mW | at least 5% lower | 16.643 mW, 10.9% lower (met) | R31 |
+| Column power on the workload | 163.2 mW | at least 4% lower | not yet read: the power check of R30 build B passed, but its figure is in the report that the run writes at its end, which had not ended at this commit | |
+| Tile utilization and aspect | 52.6%, 2.33:1 | 51 to 53%, 2.4 to 2.6:1 | 51.0%, 2.52:1 die (met) | R31 |
+| Flat hold at FF, every boundary | +7.2 ps worst | at least 0 ps | +10.6 ps, tile 0 to head (met); at least +52.3 ps between tiles | R30 build B |
 
 Release 1.1:
 
@@ -109,8 +108,8 @@ case), `signoff run --early` on the placed tile and the synthesized column,
 and the SLVT share and after-reset unknown checks. It took 16 minutes (933 s)
 here, in a clean clone of commit c2a8d37 with an empty HOME. The full
 sign-off of every level is `make signoff`, which runs outside CI. It took
-about 100 minutes at release 1.1 (R21); with the column's spacing rule its
-column route alone took 80 minutes (R27).
+about 100 minutes at release 1.1 (R21); at the new outline it takes about
+three hours (R31: tile-final 61 minutes, the column's detailed route 43).
 
 ## Status
 
@@ -122,7 +121,9 @@ check out b838a7b in a fresh clone and run `make signoff`, which rebuilds
 both levels from the committed files in about 100 minutes.
 
 The main branch carries the hold budget recovery, which is **not signed off
-yet at the column**, and `signoff/pending` lists what is open:
+at the column yet**, and `signoff/pending` lists what is open.
+
+Done on the main branch:
 
 - The hop hold budget comes from flat timing of the built column (R23): at
   most 0.4 ps between neighbouring tiles' mean arrivals and 5.6 ps of trunk
@@ -131,70 +132,65 @@ yet at the column**, and `signoff/pending` lists what is open:
   the outputs keep -30 ps. Both buses were measured in both directions at
   every boundary (`make hop-budget`).
 - The tile's hold repair margins come from two measured differences (R22,
-  `make hold-margins`): no endpoint reads worse flat than in the tile alone,
-  and extraction reads the worst 500 up to 6.2 ps worse than the global-route
-  estimate. The margins are 1 ps after the tree and 8 ps at global route.
-- The tree stage orders each scan chain by clock leaf, since every shift
-  hold buffer of release 1.1 stood on a hop between two leaves, and makes a
-  bus port buffer a delay cell only where the input misses hold. Scan
-  enable's own nets are kept out of hold repair.
-- The tile is 148.61 x 58.86 um (8,747 um2), 52.3% utilized, in a tile
-  pitch of 60.48 um with a 1.62 um channel; its pins keep their x positions
-  and edges, and its M6 straps are centred on the core. In the clean run of
-  commits addc6af (R27) and ea25565 (R28), `signoff run
-  signoff/xeq_tile.toml --record` gave **SIGNOFF PASS on `xeq_tile`** (26
-  checks passed; lock, frozen, macros, antenna, rebuilt, levels, faults and
-  record not applicable), both with the figures of R24: setup +57.8 ps at SS, hold +4.4 ps at FF, power
-  18.149 mW, cell area 4,430 um2.
-- The column's detailed route could end on a few markers that the router
-  does not leave (2 on the scan enable net over tile 0's west edge). A
-  scripted repair stage now routes the nets in any marker again with every
-  other wire in place; on the stuck database it left none (R26).
-- The head's clock branch ran on M6 among the head's signals and, once
-  extracted, came 51 ps after the trunk at FF, so tile 0 to head missed hold
-  by 14.7 ps (R26). The trunk stage now gives the trunk's and the branch's
-  nets four times the minimum spacing; this makes the column's detailed
-  route about four times slower (R26).
+  `make hold-margins`): 1 ps after the tree and 8 ps at global route.
+- The tile is 148.61 x 58.86 um (8,747 um2) in a tile pitch of 60.48 um,
+  51.0% utilized. Its clock tree clusters at most 24 flops within 40 um and
+  has no dummy loads (R29, in the flow since b23902b): 962 tree cells
+  against 1,686, and 16.643 mW on the workload against 18.67 mW at release
+  1.1. Its skew rose from 37.2 ps to 61.4 ps (limit 80 ps), and the
+  specification's skew budget gives the tile tree 65 ps of the column's 100.
+- **`xeq_tile` gives SIGNOFF PASS** in the clean run of commit f61430a
+  (R31, `make signoff` in a fresh clone, `--record`): 26 checks passed;
+  lock, frozen, macros, antenna, rebuilt, levels, faults and record not
+  applicable. Setup +75.3 ps at SS, hold +1.9 ps at FF, 16.643 mW, cell area
+  4,318 um2, 24,098 cells.
+- The column keeps the default routing rules: the head branch's spacing
+  rule closed tile 0 to head (+5.1 ps at FF, measured on R28's database) but
+  made the detailed route take 146 minutes, against 43 without it (R30).
+  Instead the tree stage repairs hold a second time with 51.5 ps more margin
+  on the 1,057 head registers that tile 0 feeds (the estimate-to-extraction
+  difference of R26), with scan enable held, and a scripted ECO stage
+  (`flow/column/eco.tcl`) on the routed and extracted column swaps threshold
+  voltages only, so nothing is routed again: the head branch to SLVT to
+  bring the head's registers back towards the tiles' (gap from -61.3 to
+  -13.1 ps at SS and -50.8 to -35.0 ps at FF), the drivers of nets near the
+  slew limit to SLVT, and head cells on paths still missing hold to RVT.
+- On the column of R30 build B (the flow of f61430a), flat timing read
+  tile 0 to head at +10.6 ps of hold at FF (-5.8 ps before the branch ECO),
+  every tile boundary at least +52.3 ps and head to tile 0 at least
+  +99.8 ps at SS. The column's own timing read setup +46.4 ps at SS and hold
+  +7.2 ps at FF in every mode. Its sign-off passed every check that ended
+  but `electrical`: 8 loads of one 96-load net at 322.5 ps of slew against
+  320 ps. Commit c9fc7e6 adds the slew step to the ECO, which on that
+  extraction clears them; it has not been through sign-off yet.
 - CI (`.ci/run`, which runs `make ci`) passed in a clean clone of commit
-  c2a8d37 with an empty HOME in 933 s.
+  c2a8d37 with an empty HOME in 933 s; nothing that CI runs has changed
+  since.
 - `make tile-picture` draws the tile's placement by function
-  (`runs/r21_tile_function.png`, `runs/r24_tile_function.png`).
+  (`runs/r21_tile_function.png`, `runs/r24_tile_function.png`,
+  `runs/r30_tile_function.png`).
 
 Open:
 
-- The column at the new outline is not signed off. In the clean runs of
-  commits addc6af (R27) and ea25565 (R28) its route ended on the 2 markers
-  of R26, and the route repair stage then met DRT-1231 (a head scan enable
-  pin without an access point, on a net it had not touched). Since 72c55a9
-  the stage routes such a net again and retries, at most three times; in
-  R28 it did so and restarted its pass, which had not ended at this commit.
-  Column power, flat hold at every boundary, the head's clock balance, the
-  clock-tree arcs and the IR drop at the new outline are therefore not
-  measured, and the head branch's spacing rule is judged by prediction only
-  (R26: with the coupling cut to a quarter, the two taps came within 1 ps).
-  `flow/column/hold_eco.tcl`, an RVT swap of head cells on the paths that
-  still miss hold in the routed column, is written for the case that the
-  rule does not close it; it is not in the flow and has not run.
-- With the spacing rule the column's detailed route took 80 minutes in R27
-  and 146 in R28 (with two tile trials beside it) instead of about 20, and
-  each pass of the route repair about an hour, so a clean `make signoff`
-  takes over four hours on this machine.
-- Tile power fell 2.8%, not 5%. The chain order is not the cause: the
-  placement stitch kept read 18.068 mW for 2,816 more hold buffers (R29).
-  The cause is the clock tree, 1,686 cells for 6,773 flops, 536 of them
-  dummy loads (3.89 mW). A tree without dummy loads and with clusters of up
-  to 40 flops read 16.476 mW (11.8% lower), but its largest leaves broke the
-  60 ps clock slew limit at TT (84.4 ps). With clusters of at most 24 over
-  40 um the tile read 16.643 mW (10.9% lower) with every judged clock limit
-  met, but with 61.4 ps of skew against 37.2 ps and 1,584 bus delay cells
-  against 1,204 (R29, attempt 4b); its full tile sign-off failed only
-  `record`, since its figures moved. It is not in the flow: a column must
-  be built on it first.
-- 1,204 bus port buffers are delay cells, against at most 990. The tile's own
+- The column at the new outline is not signed off, and no release 2.0 is
+  declared. The clean run of f61430a (R31) had built the tile and was in the
+  column's stages at this commit. Its column follows build B's flow, whose
+  sign-off failed `electrical` as above, so it is not expected to give
+  SIGNOFF PASS at the column, and a clean
+  run of c9fc7e6 or later is needed, then `--record`, `signoff run
+  --release` on both levels and the tag `v2.0`. A clean `make signoff`
+  takes about three hours here (tile 61 minutes, column route 43).
+- The head is still 35 ps later than the tiles at FF after the branch ECO;
+  the extra hold margin behind tile 0 covers it, at the cost of 1,751 hold
+  cells in the head (R30 build B).
+- The tiles' `scan_enable` pins read 420 to 700 ps of slew on the extracted
+  column (the one scan enable net down the west channel, R30). Sign-off's
+  `electrical` check does not count them, and they were not judged against
+  the tile view's input tables.
+- 1,584 bus port buffers are delay cells, against at most 990. The tile's own
   input check needs about 20 ps at FF at a minimum input delay of 0 ps, more
-  than a port buffer gives.
-- No `signoff run --release` has run at the new outline, so there is no
-  release 2.0, and `runs/signoff.csv` still holds release 1.1's figures.
+  than a port buffer gives, and the tree of R29 spreads the registers more.
+- `runs/signoff.csv` still holds release 1.1's figures.
 - `signoff run --only power,ir` cannot judge the first grid before routing:
   it extracts from routes and stopped with "extraction found no routed net"
   on the placed tile, so the R19 case was judged on the routed tile.
