@@ -327,6 +327,8 @@ def main():
         probes[f"clamp enable {net}"] = net
 
     # Find the force-zero enables, on each gate into tile 0 the input that most of the gates share
+    # Inputs are counted by their driver through buffers, since repair splits an enable net into
+    # a buffer tree and a gate can sit on any branch of it (R31: _6225_ alone on the tree's root)
     gates = []
     for pin, net in column_graph.pin_net.items():
         instance, name = pin
@@ -339,15 +341,19 @@ def main():
             fail(f"tile 0 input {name} has no single driving gate")
             continue
         gates.append((name, driver))
+    def root(net):
+        driver, pin, _ = column_graph.source(net)
+        return (driver, pin) if driver else ("", net)
     uses = {}
     for _, gate in gates:
         for pin in column_graph.cells[column_graph.cell(gate)]["inputs"]:
-            uses[column_graph.net(gate, pin)] = uses.get(column_graph.net(gate, pin), 0) + 1
+            key = root(column_graph.net(gate, pin))
+            uses[key] = uses.get(key, 0) + 1
     force_nets = set()
     for name, gate in gates:
         inputs = [column_graph.net(gate, pin) for pin in column_graph.cells[column_graph.cell(gate)]["inputs"]]
-        ranked = sorted(inputs, key=lambda net: -uses[net])
-        if len(ranked) < 2 or uses[ranked[0]] == uses[ranked[1]]:
+        ranked = sorted(inputs, key=lambda net: -uses[root(net)])
+        if len(ranked) < 2 or uses[root(ranked[0])] == uses[root(ranked[1])]:
             fail(f"cannot tell the force-zero enable of {gate}, which drives tile 0 input {name}")
             continue
         force_nets.add(ranked[0])
