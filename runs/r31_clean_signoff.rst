@@ -23,10 +23,37 @@ they are not committed, since the column has not signed off.
 Column
 ------
 
-The column's stages started after ``tile-final``. At this record's commit
-the ECO stage was running, after the tree, global route, detailed route and
-route repair had ended. The column follows the flow of R30's build B,
-whose sign-off failed ``electrical`` on 8 loads of one net at 322.5 ps
-against 320 ps; commit c9fc7e6 adds the ECO step that clears them, after
-this run's commit. The column's sign-off and the own checks of this run are
-therefore not recorded here.
+The column's stages ran after ``tile-final`` and ``handoff`` passed at
+08:36 (the column's detailed route, ECO and views among them). Its own
+checks on the final databases:
+
+==================== ======= ====================================================
+Check                Verdict Note
+==================== ======= ====================================================
+check-handoff        PASS
+check-scan           FAIL    "cannot tell the force-zero enable of _6225_": that
+                             NOR2 into tile 0 sits on the root of a repaired
+                             enable tree, so its two inputs had one use each;
+                             fixed at 3b99573 (inputs counted by their driver
+                             through buffers), after which the chain trace passes
+                             on these netlists; the simulations have not run
+check-powercycle     PASS
+check-reset-x        PASS
+check-slvt           PASS
+check-flat           PASS    hold at FF: worst +3.3 ps, tile 0 to head +10.6 ps,
+                             head to tile 0 +70.6 ps, tiles 3 and 4 +52.3 ps; setup
+                             at SS +46.3 ps; skew across the column 62.3 ps (SS),
+                             64.7 ps (FF), inside a tile 61.2 ps (SS)
+check-clock-arcs     PASS
+check-channels       PASS
+check-bumps          PASS
+check-faults         FAIL    fault-scan-held and fault-scan-clock stopped in the
+                             chain trace above instead of failing in simulation
+check-floorplan      FAIL    tile utilization 50.7% against 51% to 53%
+==================== ======= ====================================================
+
+``signoff run signoff/xeq_column.toml`` was running at this record's
+commit. The column follows the flow of R30's build B, whose sign-off failed
+``electrical`` on 8 loads of one net at 322.5 ps against 320 ps; commit
+c9fc7e6 adds the ECO step that clears them. No figure of this run is
+committed to ``runs/signoff.csv``.

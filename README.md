@@ -36,9 +36,9 @@ Hold budget recovery, this job's own targets beside the locked limits:
 | Bus port buffers made delay cells | 1,980 | at most 990 | 1,584 (missed; 1,204 with the stock tree, R24) | R31 |
 | Tile routed cells | 31,111 | at most 26,000 | 24,098 (met) | R31 |
 | Tile power on the workload | 18.67 mW | at least 5% lower | 16.643 mW, 10.9% lower (met) | R31 |
-| Column power on the workload | 163.2 mW | at least 4% lower | not yet read: the power check of R30 build B passed, but its figure is in the report that the run writes at its end, which had not ended at this commit | |
-| Tile utilization and aspect | 52.6%, 2.33:1 | 51 to 53%, 2.4 to 2.6:1 | 51.0%, 2.52:1 die (met) | R31 |
-| Flat hold at FF, every boundary | +7.2 ps worst | at least 0 ps | +10.6 ps, tile 0 to head (met); at least +52.3 ps between tiles | R30 build B |
+| Column power on the workload | 163.2 mW | at least 4% lower | 147.32 mW, 9.7% lower (met) | R30 build B |
+| Tile utilization and aspect | 52.6%, 2.33:1 | 51 to 53%, 2.4 to 2.6:1 | aspect 2.52:1 die (met); utilization 51.0% by sign-off but 50.7% by `check-floorplan`, below 51% (missed: the smaller tree left the outline of R24 slightly large) | R31 |
+| Flat hold at FF, every boundary | +7.2 ps worst | at least 0 ps | +10.6 ps, tile 0 to head (met); at least +52.3 ps between tiles; `check-flat` PASS at SS and FF | R31 |
 
 Release 1.1:
 
@@ -155,14 +155,28 @@ Done on the main branch:
   bring the head's registers back towards the tiles' (gap from -61.3 to
   -13.1 ps at SS and -50.8 to -35.0 ps at FF), the drivers of nets near the
   slew limit to SLVT, and head cells on paths still missing hold to RVT.
+- In the clean run of f61430a (R31) the column's own checks on the final
+  databases passed `check-handoff`, `check-powercycle`, `check-reset-x`,
+  `check-slvt`, `check-flat` (tile 0 to head +10.6 ps of hold at FF, worst
+  flat hold +3.3 ps, skew across the column 64.7 ps at FF), `check-clock-arcs`,
+  `check-channels` and `check-bumps`. `check-scan` stopped because its
+  chain trace could not tell one force-zero gate's enable (a gate on the
+  root of a repaired enable tree); commit 3b99573 counts gate inputs through
+  buffers, and the trace then passes on R31's netlists. Its shift and capture
+  simulations, and `check-faults`, whose scan fault cases stopped on the same
+  trace, have not run with the fix. `check-floorplan` failed on the tile's
+  utilization, 50.7% against 51% to 53%.
 - On the column of R30 build B (the flow of f61430a), flat timing read
   tile 0 to head at +10.6 ps of hold at FF (-5.8 ps before the branch ECO),
   every tile boundary at least +52.3 ps and head to tile 0 at least
   +99.8 ps at SS. The column's own timing read setup +46.4 ps at SS and hold
   +7.2 ps at FF in every mode. Its sign-off passed every check that ended
   but `electrical`: 8 loads of one 96-load net at 322.5 ps of slew against
-  320 ps. Commit c9fc7e6 adds the slew step to the ECO, which on that
-  extraction clears them; it has not been through sign-off yet.
+  320 ps (`levels` and `record` failed too, on that build's copy of an
+  unrecorded tile report and on the figures that moved). It draws 147.32 mW
+  on the workload, IR drop 1.74% (limit 2.0%). Commit c9fc7e6 adds the slew
+  step to the ECO, which on that extraction clears them; it has not been
+  through sign-off yet.
 - CI (`.ci/run`, which runs `make ci`) passed in a clean clone of commit
   c2a8d37 with an empty HOME in 933 s; nothing that CI runs has changed
   since.
@@ -180,6 +194,10 @@ Open:
   run of c9fc7e6 or later is needed, then `--record`, `signoff run
   --release` on both levels and the tag `v2.0`. A clean `make signoff`
   takes about three hours here (tile 61 minutes, column route 43).
+- The tile's utilization is 50.7% by `check-floorplan` against 51% to 53%;
+  the outline of R24 was not drawn again for the smaller tree.
+- `check-scan` and `check-faults` have not passed since the trace fix
+  (3b99573); see above.
 - The head is still 35 ps later than the tiles at FF after the branch ECO;
   the extra hold margin behind tile 0 covers it, at the cost of 1,751 hold
   cells in the head (R30 build B).
