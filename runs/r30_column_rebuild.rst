@@ -111,3 +111,18 @@ mean register arrival 35.1 ps after the tiles' at FF (318.5 against
 **+10.6 ps** of hold at FF (barrier request) and +10.7 ps on the up bus;
 every tile boundary read at least +52.3 ps (tiles 3 and 4, up bus), and at
 SS every boundary read at least +99.8 ps.
+
+The slew step
+-------------
+
+Commit c9fc7e6 adds a step to the ECO: the driver of any net with a load
+above 304 ps (5% below the 320 ps limit) at either corner, with scan
+enable freed, goes to its SLVT twin. On build B it changed the 96-load
+net's BUFx6f and one BUFx24 on the scan enable net down the west channel,
+whose tile pins read 420 to 700 ps and stay above the limit (sign-off's
+``electrical`` check does not count the tiles' pins). With the stage run
+again and the column finished again, ``signoff run signoff/xeq_column.toml
+--only electrical,slack`` passed both checks: 19 of 19 and 45 of 45 items.
+Build B's full sign-off before the step read 147.32 mW on the workload and
+1.74% of IR drop; its ``levels`` and ``record`` checks failed on the build's
+copy of an unrecorded tile report (R29's) and on the figures that moved.

@@ -175,8 +175,9 @@ Done on the main branch:
   320 ps (`levels` and `record` failed too, on that build's copy of an
   unrecorded tile report and on the figures that moved). It draws 147.32 mW
   on the workload, IR drop 1.74% (limit 2.0%). Commit c9fc7e6 adds the slew
-  step to the ECO, which on that extraction clears them; it has not been
-  through sign-off yet.
+  step to the ECO; on build B with it, `signoff run --only
+  electrical,slack` passed both (19 of 19 and 45 of 45 items). The full
+  column sign-off has not run on it.
 - CI (`.ci/run`, which runs `make ci`) passed in a clean clone of commit
   c2a8d37 with an empty HOME in 933 s; nothing that CI runs has changed
   since.
