@@ -52,8 +52,11 @@ check-faults         FAIL    fault-scan-held and fault-scan-clock stopped in the
 check-floorplan      FAIL    tile utilization 50.7% against 51% to 53%
 ==================== ======= ====================================================
 
-``signoff run signoff/xeq_column.toml`` was running at this record's
-commit. The column follows the flow of R30's build B, whose sign-off failed
-``electrical`` on 8 loads of one net at 322.5 ps against 320 ps; commit
-c9fc7e6 adds the ECO step that clears them. No figure of this run is
-committed to ``runs/signoff.csv``.
+``signoff run signoff/xeq_column.toml -j 8 --record`` ended at 09:41 with
+SIGNOFF FAIL on ``xeq_column``: 27 checks passed, ``electrical`` failed
+(8 loads of one 96-load net at 322.5 ps against 320 ps, as on R30's build
+B), and lock, frozen, antenna, rebuilt, faults and record were not
+applicable. Its figures equal build B's: setup +46.3 ps at SS, hold +7.2 ps
+at FF, 147.32 mW, cell area 2,294.7 um2 outside the tiles, die 86,713 um2.
+Commit c9fc7e6 adds the ECO step that clears the 8 loads (R30). No figure of
+this run is committed to ``runs/signoff.csv``.

@@ -188,10 +188,9 @@ Done on the main branch:
 Open:
 
 - The column at the new outline is not signed off, and no release 2.0 is
-  declared. The clean run of f61430a (R31) had built the tile and was in the
-  column's stages at this commit. Its column follows build B's flow, whose
-  sign-off failed `electrical` as above, so it is not expected to give
-  SIGNOFF PASS at the column, and a clean
+  declared. The clean run of f61430a (R31) signed off the tile; its
+  column sign-off failed only `electrical`, as build B's did (27 checks
+  passed; 147.32 mW), so a clean
   run of c9fc7e6 or later is needed, then `--record`, `signoff run
   --release` on both levels and the tag `v2.0`. A clean `make signoff`
   takes about three hours here (tile 61 minutes, column route 43).
