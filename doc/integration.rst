@@ -125,6 +125,11 @@ registers hang on a ninth branch whose delay the tree stage matches to the
 tiles' registers. ``reg_clk`` enters on the head's west edge and clocks only
 head registers. The two clocks are asynchronous.
 
+Keep ``reg_clk`` running while the sequencer is outside ``OFF``, since it
+watches ``pwr_col_good``. For the same span, keep the ``clk`` period shorter
+than the ``reg_clk`` period, so that a stop that closely follows a start
+cannot drop ``pwr_col_enable`` before the tiles have drained.
+
 Flat timing (``make check-flat``) gives the insertion by register group.
 It drives each clock pin through a ``BUFx4_ASAP7_75t_L`` and takes the mean
 of each register's early and late arrival.
@@ -297,8 +302,11 @@ Reset               Effect
 Both together       Cold start. Every register is reset, ``pwr_col_enable`` is 0, and the
                     sequencer starts in ``RAMP_DOWN``.
 ``rst_n`` alone     Exchange reset. The clamps close and the tiles are held in reset with
-                    their clock running. A column that was on restarts when ``rst_n`` ends and
-                    is live again about 60 cycles later, with the last written offset.
+                    their clock running. A column that was on restarts when ``rst_n`` ends,
+                    with the last written offset, and is live about 60 cycles after ``rst_n``
+                    rises. An offset written during the reset is copied first, which adds up
+                    to seven ``reg_clk`` cycles, and a second write during that copy adds
+                    seven more.
 ``reg_rst_n`` alone Register port reset. ``offset_refused`` and ``power_fault`` are cleared, and
                     the sequencer, ``POWER_CONTROL`` and ``COLUMN_OFFSET`` keep their values.
 =================== ===========================================================================
@@ -348,7 +356,8 @@ Powering up
    the sequencer moves to ``START``.
 #. The head starts the column without further writes. It stops forcing the
    nets into tile 0 to zero, enables the tile clock through a synchronizer,
-   holds the tiles in reset and copies the offset into the exchange domain.
+   holds the tiles in reset and loads the offset already copied into the
+   exchange domain as the active offset.
    After 16 ``clk`` cycles of reset with no offset write pending it releases
    the reset, and tile ``t`` leaves reset ``t + 1`` cycles later, so the
    farthest tile (tile 7) leaves it 8 cycles after the head. The clamps open
@@ -366,8 +375,9 @@ Powering down
 #. The sequencer moves to ``RAMP_DOWN`` and drops ``pwr_col_enable``. The
    regulator switches ``VDD_COL`` off and then drops ``pwr_col_good``.
 #. Read ``STATUS`` until ``power_state`` is 0. From then on
-   ``spine_sync_req`` reads 1, so the chip's barrier does not wait for the
-   column. The processor outputs are unknown while the rail is off.
+   ``spine_sync_req`` is 1 while ``rst_n`` is not asserted, so the chip's
+   barrier does not wait for the column. The processor outputs are unknown
+   while the rail is off.
 
 A new offset takes effect only at the next tile reset, so write
 ``COLUMN_OFFSET`` between jobs and follow it with a power cycle or an
@@ -380,12 +390,13 @@ Regulator handshake
   ``pwr_col_enable`` has risen, and drop it once the rail is off after the
   enable has fallen. The column counts as off only after ``power_good`` has
   been seen at 0, and a power-up starts only from ``OFF``.
-* ``pwr_col_good`` is asynchronous and passes a synchronizer. If
-  ``power_request`` is cleared during ``RAMP_UP``, the sequencer still waits
-  for ``pwr_col_good`` and then moves to ``RAMP_DOWN``, so the regulator
-  always finishes a cycle that it has begun.
+* ``pwr_col_good`` is asynchronous and passes a synchronizer. A write of 0
+  to ``POWER_CONTROL`` during ``RAMP_UP`` does not end the wait for
+  ``pwr_col_good``, so the regulator always finishes a cycle that it has
+  begun.
 * The sequencer has no time-out in ``RAMP_UP`` or ``RAMP_DOWN``. Give your
-  polling loop its own limit.
+  polling loop its own limit. If ``pwr_col_good`` never rises, only a cold
+  reset takes the sequencer out of ``RAMP_UP``.
 * If ``pwr_col_good`` falls while the sequencer is in ``START`` or ``ON``,
   the sequencer stops the column at once, clears ``power_request`` and sets
   ``power_fault``. The clamps close about two ``reg_clk`` and three ``clk``
@@ -415,7 +426,9 @@ head 7          1          ``scan_head_in[7]``,         ``reg_clk``  ``VDD``
 
 Chain ``18*t + k`` of ``scan_tile_in`` and ``scan_tile_out`` is chain ``k``
 of tile ``t``. ``scan_enable`` and ``clk`` reach the tiles through no head
-logic.
+logic. ``scan_tile_out`` is driven from the last flip-flop of each tile chain
+through buffers on ``VDD_COL`` with no clamp, so it is unknown while the
+tiles are off.
 
 ========== =============== ============= ==================================== =============
 Mode       ``scan_enable`` ``scan_mode`` Clocks                               Timed by

@@ -134,10 +134,9 @@ drop, so two barriers can follow back to back and a late processor holds the
 request low until its own request arrives. The column does not count barriers
 or hold state between them.
 
-While the sequencer is in ``OFF`` (see `Power sequencing`_)
-``spine_sync_req`` is 1, so an unpowered column never holds up the rest of
-the chip. In every other state it is 0 until the column is live, and it is 0
-while ``rst_n`` is asserted.
+While the sequencer is in ``OFF`` (see `Power sequencing`_) and ``rst_n`` is
+not asserted, ``spine_sync_req`` is 1, so an unpowered column never holds up
+the rest of the chip. In every other state it is 0 until the column is live.
 
 Column offset
 ~~~~~~~~~~~~~
@@ -202,7 +201,8 @@ Field              Meaning
 ``power_state``    sequencer state, encoded as in `Power sequencing`_
 ``column_live``    the tiles are out of reset and the clamps are open
 ``power_good``     ``pwr_col_good`` after its synchronizer
-``offset_busy``    the written offset is still being copied into the exchange domain
+``offset_busy``    a value written to ``COLUMN_OFFSET`` is waiting for or in its copy into the
+                   exchange domain (the load at a start does not set it)
 ``offset_refused`` the last write to ``COLUMN_OFFSET`` was refused
 ``power_fault``    ``pwr_col_good`` fell while the column was starting or on; cleared by a write
                    of 1 to ``power_request``
@@ -223,8 +223,8 @@ with ``power_request`` and watches ``power_state``.
 Code  State         pwr_col_enable   Action and exit
 ===== ============= ================ ==============================================================
 0     ``OFF``       0                tiles unpowered; to ``RAMP_UP`` when ``power_request`` is 1
-1     ``RAMP_UP``   1                wait for ``power_good``; then to ``START``, or to ``RAMP_DOWN``
-                                     if the request has dropped
+1     ``RAMP_UP``   1                wait for ``power_good``; then to ``START`` if
+                                     ``power_request`` is 1, else to ``RAMP_DOWN``
 2     ``START``     1                start the column (below); to ``ON`` when ``column_live``, to
                                      ``STOP`` when the request drops or the rail fails
 3     ``ON``        1                traffic; to ``STOP`` when the request drops or the rail fails
@@ -236,8 +236,8 @@ Starting the column, in ``clk`` cycles after the start request reaches the
 exchange domain:
 
 #. The head stops forcing its outputs to the tiles to zero, starts the tile
-   clock and holds the tiles in reset. The offset in ``COLUMN_OFFSET`` is
-   copied into the exchange domain and becomes the active offset.
+   clock and holds the tiles in reset. The copy of ``COLUMN_OFFSET`` in the
+   exchange domain is loaded as the active offset.
 #. The tile reset is released once it has been held for 16 cycles with no
    offset write waiting or being copied, so a write during the hold
    lengthens it. A write of a new value acknowledged before ``rst_n`` rises, or before the
@@ -255,21 +255,28 @@ stops and the head forces its outputs to the tiles to zero. The sequencer then
 drops ``pwr_col_enable``. The column counts as off only once ``power_good``
 has been seen at 0, and a power-up starts only from ``OFF``.
 
+Keep the ``clk`` period shorter than the ``reg_clk`` period while the
+sequencer is outside ``OFF``. With a slower ``clk``, a stop that closely
+follows a start can drop ``pwr_col_enable`` before the tiles have drained.
+
 If ``pwr_col_good`` falls while the sequencer is in ``START`` or ``ON``, the
 sequencer stops the column at once, clears ``power_request`` and sets
 ``power_fault``. The clamps close about two ``reg_clk`` and three ``clk``
-cycles after the fall, because the signal passes two synchronizers. If
-``power_request`` is cleared during ``RAMP_UP`` the sequencer still waits for
-``power_good`` and then goes to ``RAMP_DOWN``, so the regulator always
-finishes a cycle that it has begun before the column counts as off.
+cycles after the fall, because the signal passes two synchronizers. A write
+of 0 to ``power_request`` during ``RAMP_UP`` does not end the wait for
+``power_good``, so the regulator always finishes a cycle that it has begun
+before the column counts as off.
 
 While the clamps are closed, ``spine_up_data``, ``spine_up_valid`` and the
 tile part of ``spine_sync_req`` are 0, whatever the tiles drive. While the
 head forces zero, every signal from the head to tile 0 is 0. While the tiles
-are off the processor outputs ``proc_rx_data``, ``proc_rx_valid`` and
-``proc_sync_done`` are unknown. They are driven by the tiles, which share
-their rail with the processor tiles. Words on ``spine_down`` and the
-processor inputs are discarded while the tile behind them is in reset.
+are off, ``proc_rx_data``, ``proc_rx_valid``, ``proc_sync_done`` and
+``scan_tile_out`` are unknown. The processor outputs of tile ``t`` stay
+unknown until cycle ``t + 2`` of the next start, because the tile reset
+reaches each tile through a register and acts synchronously. The processor
+outputs are driven by the tiles, which share their rail with the processor
+tiles. Words on ``spine_down`` and the processor inputs are discarded while
+the tile behind them is in reset.
 
 Resets
 ------
@@ -277,8 +284,9 @@ Resets
 The two resets are asynchronous inputs. Each passes a two-stage synchronizer
 in the head and acts as a synchronous reset, so a reset takes effect two
 cycles of its clock after the pin falls and ends two cycles after it rises.
-The column is fully reset only when both are asserted together, as at cold
-start.
+Hold ``rst_n`` or ``reg_rst_n`` alone low for at least one cycle of its
+clock. A shorter pulse may be ignored. The column is fully reset only when
+both are asserted together, as at cold start.
 
 =================== ===============================================================================
 Reset               Effect
@@ -286,7 +294,9 @@ Reset               Effect
 Both together       Cold start. Every register is reset. ``power_request`` and ``COLUMN_OFFSET``
                     are 0 and ``pwr_col_enable`` is 0. The sequencer starts in ``RAMP_DOWN``
                     and moves to ``OFF`` as soon as ``pwr_col_good`` is seen at 0, because
-                    the rail may still be up from before the reset.
+                    the rail may still be up from before the reset. Both pins low at one
+                    rising edge of ``reg_clk`` give a cold start, however short the overlap.
+                    An overlap that spans no ``reg_clk`` edge acts as two separate resets.
 ``rst_n`` alone     Exchange reset. The head's spine registers are cleared, so ``spine_up`` and
                     ``spine_sync_req`` are 0 during it. The clamps close. In a column whose tile
                     clock runs (``START``, ``ON`` or ``STOP``) the clock keeps running with the
@@ -295,13 +305,17 @@ Both together       Cold start. Every register is reset. ``power_request`` and `
                     drain, a full 16 cycles after the reset ends, so a short pulse still
                     reaches tile 7. The sequencer and
                     the registers keep their state and ``pwr_col_enable`` stays 1. When
-                    ``rst_n`` ends, a column that was on restarts as in `Power sequencing`_ and
-                    is live again about 60 cycles later, with the offset last written to
-                    ``COLUMN_OFFSET`` as the active offset.
+                    ``rst_n`` ends, a column that was on restarts as in `Power sequencing`_,
+                    with the offset last written to ``COLUMN_OFFSET`` as the active offset,
+                    and is live about 60 cycles after ``rst_n`` rises. An offset written during
+                    the reset is copied first, which adds up to seven ``reg_clk`` cycles, and
+                    a second write during that copy adds seven more.
 ``reg_rst_n`` alone Register-port reset. The port stops accepting requests and ``reg_ack`` and
                     ``reg_rdata`` are 0. ``offset_refused`` and ``power_fault`` are cleared. The
                     sequencer, ``power_request``, ``COLUMN_OFFSET`` and the active offset keep
                     their values, so the column stays powered and arrival cycles do not move.
+                    A rail fault while ``reg_rst_n`` is asserted still clears
+                    ``power_request`` but leaves ``power_fault`` at 0.
 =================== ===============================================================================
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -324,18 +338,20 @@ No port accepts a transfer while the logic behind it is in reset:
 Where requests meet
 -------------------
 
-=================================================== ================================================
-Case                                                Outcome
-=================================================== ================================================
-Two processors select the same down lane            both receive the word
-A write to ``COLUMN_OFFSET`` during traffic         register updated, arrivals unchanged until the
-                                                    next tile reset
-Two writes to ``COLUMN_OFFSET`` before a tile reset the last accepted value becomes active
-A write while the previous value is being copied    copied after the copy in progress ends
-A write of 0 to ``power_request`` during a power-up ``RAMP_UP`` waits for ``power_good`` first;
-                                                    ``START`` and ``ON`` stop at once
-``rst_n`` and a power-down at once                  the column stops and stays off
-=================================================== ================================================
+======================================================== ================================================
+Case                                                     Outcome
+======================================================== ================================================
+Two processors select the same down lane                 both receive the word
+A write to ``COLUMN_OFFSET`` during traffic              register updated, arrivals unchanged until the
+                                                         next tile reset
+Two writes to ``COLUMN_OFFSET`` before a tile reset      the last accepted value becomes active
+A write while the previous value is being copied         copied after the copy in progress ends
+A write of 0 to ``power_request`` during a power-up      ``RAMP_UP`` waits for ``power_good`` first;
+                                                         ``START`` and ``ON`` stop at once
+``rst_n`` and a power-down at once                       the column stops and stays off
+A rail fault at the edge of a write to ``POWER_CONTROL`` the fault wins: ``power_request`` 0,
+                                                         ``power_fault`` 1
+======================================================== ================================================
 
 Test mode
 ---------
