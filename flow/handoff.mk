@@ -81,7 +81,7 @@ $(HANDOFF)/xeq_column.%.sdc: $(COLUMN)/keys/handoff_sdc.key
 # outline that the layout part writes, so the two run one after the other,
 # also under make -j.
 .PHONY: check-handoff check-handoff-layout check-handoff-gds check-handoff-sdc \
-	fault-handoff fault-handoff-upf fault-handoff-gds
+	check-handoff-upf fault-handoff fault-handoff-upf fault-handoff-upf-ports fault-handoff-gds
 HANDOFF_SDC_CHECKS := $(foreach mode,$(TILE_MODES),$(CORNERS:%=xeq_tile:$(mode):%)) \
 	$(foreach mode,$(COLUMN_MODES),$(CORNERS:%=xeq_column:$(mode):%))
 CHECK_DIR ?= $(HANDOFF)
@@ -92,6 +92,7 @@ check-handoff:
 	for design in xeq_tile xeq_column; do \
 		$(MAKE) --no-print-directory check-handoff-layout DESIGN=$$design || status=1; \
 		$(MAKE) --no-print-directory check-handoff-gds DESIGN=$$design || status=1; \
+		$(MAKE) --no-print-directory check-handoff-upf DESIGN=$$design || status=1; \
 	done; \
 	for check in $(HANDOFF_SDC_CHECKS); do \
 		IFS=: read design mode corner <<< "$$check"; \
@@ -113,6 +114,15 @@ check-handoff-gds:
 	@$$PYTHON_EXE scripts/check_handoff_gds.py $(CHECK_DIR)/$(DESIGN).gds --design $(DESIGN) --outline $(OUTLINE) \
 		$(if $(filter xeq_column,$(DESIGN)),--macro xeq_tile=8)
 
+# Hold the power intent's port supplies and clamps to the cells of the netlist with supply pins
+CHECK_UPF ?= $(CHECK_DIR)/$(DESIGN).upf
+check-handoff-upf:
+	@mkdir -p $(CHECKS)/handoff
+	@test -f $(CHECKS)/handoff/cells.json || \
+		$(PYTHON) scripts/cell_models.py --out $(CHECKS)/handoff/cells.v --json $(CHECKS)/handoff/cells.json
+	@$(PYTHON) scripts/check_handoff_upf.py --design $(DESIGN) --upf $(CHECK_UPF) --netlist $(CHECK_DIR)/$(DESIGN).pg.v \
+		--cells $(CHECKS)/handoff/cells.json $(if $(filter xeq_column,$(DESIGN)),--block $(CHECK_DIR)/xeq_tile.v)
+
 check-handoff-sdc:
 	@mkdir -p $(CHECKS)/handoff
 	@log=$(CHECKS)/handoff/$(DESIGN).$(MODE).$(CORNER).log; \
@@ -121,7 +131,7 @@ check-handoff-sdc:
 	grep -E "^(handoff|Error)" $$log || tail -n 5 $$log; \
 	grep -q "^handoff ($(DESIGN) $(MODE)): PASS" $$log
 
-fault-handoff: fault-handoff-upf fault-handoff-gds
+fault-handoff: fault-handoff-upf fault-handoff-upf-ports fault-handoff-gds
 	@mkdir -p $(FAULTS)/$@
 	$(PYTHON) tests/cases/drop_port_delay.py $(HANDOFF)/xeq_tile.func.slow.sdc $(FAULTS)/$@/xeq_tile.func.slow.sdc
 	$(call expect_failure,$@,check-handoff-sdc CHECKS=$(FAULTS)/$@ DESIGN=xeq_tile MODE=func CORNER=slow \
@@ -133,6 +143,11 @@ fault-handoff-upf:
 	ln -sf $(abspath $(HANDOFF)/xeq_tile.lef $(HANDOFF)/xeq_column.lef $(HANDOFF)/xeq_column.pg.v) $(FAULTS)/$@/
 	grep -v "^create_supply_port VSS" $(HANDOFF)/xeq_column.upf > $(FAULTS)/$@/xeq_column.upf
 	$(call expect_failure,$@,check-handoff-layout CHECKS=$(FAULTS)/$@ CHECK_DIR=$(FAULTS)/$@ DESIGN=xeq_column,names port VSS. which it never creates)
+
+# The column's power intent that leaves the head's ports on the domain default, VDD_COL, and names no clamp
+fault-handoff-upf-ports:
+	$(call expect_failure,$@,check-handoff-upf CHECKS=$(FAULTS)/$@ DESIGN=xeq_column \
+		CHECK_UPF=tests/cases/column_upf_default_ports.upf,port spine_down_data is on VDD_COL in the power intent)
 
 # The tile's layout held to an abstract one row (1.08 um) taller
 fault-handoff-gds:

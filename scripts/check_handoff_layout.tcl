@@ -91,6 +91,15 @@ proc upf_command {kind first name args} {
         }
     }
 }
+interp alias $upf upf_version {} list
+interp alias $upf set_port_attributes {} port_attributes
+proc port_attributes {args} {
+    foreach {option value} $args {
+        if {$option in {-driver_supply -receiver_supply}} {
+            dict lappend ::named domain [regsub {\.primary$} $value {}]
+        }
+    }
+}
 if {[catch {$upf invokehidden source $handoff_dir/$design.upf} message]} {
     fail "$handoff_dir/$design.upf: $message"
 }

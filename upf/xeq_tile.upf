@@ -1,4 +1,5 @@
 # Exchange tile power intent
+upf_version 2.1
 
 # One domain, on the column's switched rail
 # The tile's supply pin is named VDD, and the net on it is VDD_COL, as in the column.
@@ -12,6 +13,10 @@ create_supply_net VSS
 connect_supply_net VDD_COL -ports VDD
 connect_supply_net VSS -ports VSS
 set_domain_supply_net PD_TILE -primary_power_net VDD_COL -primary_ground_net VSS
+
+# Ports on the tile rail
+set_port_attributes -elements {.} -applies_to inputs -driver_supply PD_TILE.primary
+set_port_attributes -elements {.} -applies_to outputs -receiver_supply PD_TILE.primary
 
 # Power states
 # VDD_COL is switched off with the column, so the tile has no isolation or retention of its own.
