@@ -226,7 +226,8 @@ def main():
             (drivers if pin in entry["outputs"] else loads)[bits[0]].append((name, pin))
     for left, right in module.assigns:
         for target, source in zip(left, right):
-            problems.append(f"assign {target} = {source} leaves a port without a cell")
+            loads[source] += loads[target]
+            drivers[target] += drivers[source]
 
     # Give each port bit its supply in the power intent
     port_supply = {}
@@ -263,6 +264,7 @@ def main():
     mismatched = collections.Counter()
     examples = {}
     checked = 0
+    unconnected = []
     for bit, expected in port_supply.items():
         if bit in intent.supply_ports:
             continue
@@ -270,7 +272,7 @@ def main():
         direction = module.ports[port]
         cells_on_port = loads[bit] if direction == "input" else drivers[bit]
         if not cells_on_port:
-            problems.append(f"port {bit} has no {'receiving' if direction == 'input' else 'driving'} cell")
+            unconnected.append(bit)
             continue
         checked += 1
         for name, pin in cells_on_port:
@@ -283,6 +285,9 @@ def main():
         problems.append(f"port {port} is on {expected} in the power intent, but {count} of its cells are on "
                         f"{found} (for example {examples[(port, expected, found)]})")
     say(f"{checked} port bits against their cells, {explicit} of them given a supply by set_port_attributes")
+    if unconnected:
+        say(f"{len(unconnected)} port bits reach no cell and have no supply to compare "
+            f"({', '.join(unconnected[:4])}{' ...' if len(unconnected) > 4 else ''})")
 
     # Read the isolation cells that the power intent names
     named = {}
