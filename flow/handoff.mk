@@ -152,5 +152,6 @@ fault-handoff-upf-ports:
 # The tile's layout held to an abstract one row (1.08 um) taller
 fault-handoff-gds:
 	@mkdir -p $(FAULTS)/$@
-	echo "148.608 64.800" > $(FAULTS)/$@/xeq_tile.outline
-	$(call expect_failure,$@,check-handoff-gds DESIGN=xeq_tile OUTLINE=$(FAULTS)/$@/xeq_tile.outline,handoff .xeq_tile gds.: FAIL. layout 148.608 x 63.720 um)
+	awk '/^ *SIZE/ { printf "%.3f %.3f\n", $$2, $$4 + 1.08; found = 1; exit } END { exit !found }' \
+		$(HANDOFF)/xeq_tile.lef > $(FAULTS)/$@/xeq_tile.outline
+	$(call expect_failure,$@,check-handoff-gds DESIGN=xeq_tile OUTLINE=$(FAULTS)/$@/xeq_tile.outline,handoff .xeq_tile gds.: FAIL. layout [0-9.]+ x [0-9.]+ um. abstract [0-9.]+ x $$(awk '{ print $$2 }' $(FAULTS)/$@/xeq_tile.outline) um)
