@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 reading concrete cases through it step by step. A second reading added R13 to
-R16, and flat timing of the routed column added R17. The hold budget recovery after release 1.1 added R18 to R21. Each row gives the failing case, its severity, the fix now in the design
+R16, and flat timing of the routed column added R17. The hold budget recovery after release 1.1 added R18 to R21, and a reading
+of the column's power intent against its layout added R22. Each row gives the failing case, its severity, the fix now in the design
 and the test or run that covers it. A row whose test or run were not built
 yet would read "Open" in the last column and stand in ``signoff/pending``.
 None does.
@@ -198,3 +199,17 @@ None does.
        the budget is set.
      - ``make hop-budget`` on the release 1.1 column, with the worst
        endpoint of each bus at each boundary at SS and FF, run R23
+   * - R22
+     - The column's power intent puts the top scope in ``PD_COLUMN`` and
+       gives no port a supply, so every port takes ``VDD_COL``, while the
+       head's port buffers are on ``VDD``. In ``column_off`` a low-power
+       tool sees about 1,100 head inputs driven from an off rail, and
+       ``pwr_col_enable`` and ``spine_sync_req`` as outputs of an off
+       domain, which it may clamp. The tile 0 isolation names no clamp.
+     - high
+     - ``set_port_attributes`` gives the head's ports ``VDD`` and the
+       processor and tile scan ports ``VDD_COL``, and ``set_isolation
+       -instance`` names the head's 1,057 clamps.
+     - ``make check-handoff`` holds each port's supply and the named clamps
+       to the netlist with supply pins; ``fault-handoff-upf-ports`` fails it
+       on the earlier file, run R32

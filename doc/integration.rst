@@ -86,6 +86,22 @@ voltage. The tile's supply pin is ``VDD``, which the column ties to
 regulator switches ``VDD_COL`` through ``pwr_col_enable`` and
 ``pwr_col_good`` (see `Power sequencing`_).
 
+The power intent (UPF 2.1) gives every port its supply with
+``set_port_attributes``, so that no port relies on the default of the domain
+that holds the top scope. In ``xeq_column.upf`` the top scope is in
+``PD_COLUMN`` on ``VDD_COL`` and the head (``u_head``) in ``PD_HEAD`` on
+``VDD``. The head's ports (``clk``, ``rst_n``, ``reg_*``, ``spine_*``,
+``pwr_col_*``, ``scan_enable``, ``scan_mode`` and ``scan_head_*``) are on
+``VDD``, because their buffers are placed in the head. The processor ports
+and ``scan_tile_*`` are on ``VDD_COL``, because their buffers are placed in
+the channels beside the tiles. Tile 0's outputs into the head are isolated
+by the head's own 1,057 AND2 clamps, which ``set_isolation tile_to_head``
+names bit by bit with ``-instance``, so no isolation cell is to be inserted.
+The clamps close while the datapath's clamp enable
+(``u_head/u_spine_datapath/clamp_enable``, the column control's
+``clamp_enable`` or ``scan_mode``) is low. In ``xeq_tile.upf`` every port is
+on the tile's primary supply, ``VDD_COL``.
+
 The column takes its supplies from 36 bumps on a 50 um grid over the whole
 die, in three columns and twelve rows. The top row, over the head, holds the
 three ``VDD`` bumps. Below it ``VDD_COL`` (16 bumps) and ``VSS`` (17 bumps)
@@ -469,12 +485,16 @@ their D and 11,600 held.
 Known weaknesses and what was not run
 -------------------------------------
 
-* No UPF reader on this machine takes the UPF files, so ``make
-  check-handoff`` checks only their supplies and the names they create and
-  use (R14). The column's file names the RTL hierarchy (``u_head``,
-  ``u_head/u_column_control/clamp_enable``), which the flat hand-off netlist
-  spells with ``u_head.`` prefixes, so a tool that applies it to the netlist
-  needs that mapping.
+* No low-power tool on this machine reads UPF. ``make check-handoff`` reads
+  each file in a Tcl interpreter and holds it to the netlist with supply
+  pins: each port bit's supply against the cells that receive or drive it,
+  the named clamps (cell, supply, first and only load of their tile output,
+  common enable), and every net from ``VDD_COL`` into a ``VDD`` cell against
+  the clamps (R32). It does not check the power states against the
+  sequencer. The column's file names the RTL hierarchy (``u_head``,
+  ``u_head/u_spine_datapath/u_clamp/g_bit[0]/u_and``), which the flat
+  hand-off netlist spells with dots (``u_head.u_spine_datapath.u_clamp.g_bit[0].u_and``),
+  so a tool that applies it to the netlist needs that mapping.
 * In the ``shift`` mode OpenSTA leaves 4,060 tile and 15,141 column endpoints
   unconstrained with the project's own constraints, on the final databases
   and with the hand-off files, where sign-off's ``constrained`` check counts

@@ -40,4 +40,5 @@ R28   xeq_tile      clean run    +57.8    0     +4.4 FF  0        0     4,430   
 R29   xeq_tile      power trials +68.5    0     +1.0 FF  0        0     4,307          ea25565
 R30   xeq_column    rebuild      +46.4    0     +7.2 FF  0        n/a   2,295 (column) f61430a
 R31   xeq_tile      clean run    +75.3    0     +1.9 FF  0        0     4,318          f61430a
+R32   both          clean run    +46.3    0     +7.2 FF  0        0     2,295 (column) 6ac96d3
 ===== ============= ============ ======== ===== ======== ======== ===== ============== ============

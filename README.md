@@ -76,7 +76,8 @@ Release 1.1:
 
 The tools are the machine's: `signoff` (the project's sign-off command, which
 judges every level), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator,
-Icarus Verilog and KLayout, with the ASAP7 platform of OpenROAD-flow-scripts in
+Icarus Verilog, KLayout, and Python 3 with tkinter (the hand-off check reads
+UPF through its Tcl), with the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`. In a working checkout, make `build/` a link to a folder under
 `/var/cache` by hand before the first run (`ln -s /var/cache/xeq/build build`);
 a fresh clone builds into a plain `build/` folder and starts empty.
@@ -87,7 +88,7 @@ a fresh clone builds into a plain `build/` folder and starts empty.
 | `make views` | the tile's LEF and Liberty (slow, typ, fast) |
 | `make tile-final`, `make column-final` | routed database, netlist and GDS of a level |
 | `make handoff` | both levels to GDS, and the hand-off set of both in `build/handoff/` (listed in `doc/integration.rst`) |
-| `make check-handoff` | each file of the hand-off set read in OpenSTA, OpenROAD or KLayout |
+| `make check-handoff` | each file of the hand-off set read in OpenSTA, OpenROAD or KLayout, and each UPF held to the netlist with supply pins |
 | `make check-clock-arcs` | the column Liberty's clock-tree arcs against flat timing at SS, TT and FF |
 | `make column-picture` | the floorplan picture of the final column |
 | `make tile-picture` | the placement of the final tile by function, in `build/xeq_tile/reports/function.png` (R21: `runs/r21_tile_function.png`) |
@@ -270,10 +271,11 @@ Release 1.1's own weaknesses still stand:
   gates. A flop that loads where it should hold, and a shift-out that
   differs from the capture, were not seen to fail the check on a bad input
   of their own. No SDC mode times capture.
-- No UPF reader on this machine takes the UPF files, so `make
-  check-handoff` checks only their supplies and the names they create and
-  use. The column's UPF names the RTL hierarchy (`u_head`), and the hand-off
-  netlist is flat (R14).
+- No low-power tool on this machine reads UPF. `make check-handoff` holds
+  each UPF file to the netlist with supply pins (port supplies, the named
+  clamps, and every net from `VDD_COL` into a `VDD` cell), but does not check
+  the power states against the sequencer. The column's UPF names the RTL
+  hierarchy (`u_head/...`), and the hand-off netlist is flat (R32).
 - In the `shift` mode OpenSTA leaves 4,060 tile and 15,141 column endpoints
   unconstrained with the project's own constraints, where sign-off's
   `constrained` check counts none. They lie behind the clock gates, through
