@@ -123,14 +123,14 @@ outside these figures.
 ====== ============= ======= ===== ====
 Level  Rail          IR drop Limit Run
 ====== ============= ======= ===== ====
-tile   either rail   0.33%   0.4%  R10
-column ``VDD_COL``   0.94%   2.0%  R13
-column ``VSS``       1.64%   2.0%  R13
-column ``VDD``       0.57%   2.0%  R13
+tile   either rail   0.28%   0.4%  R32
+column ``VDD_COL``   1.02%   2.0%  R32
+column ``VSS``       1.74%   2.0%  R32
+column ``VDD``       0.68%   2.0%  R32
 ====== ============= ======= ===== ====
 
-The workload draws 163.3 mW in the column (R13) and 18.67 mW in one tile
-(R10).
+The workload draws 147.32 mW in the column and 16.643 mW in one tile
+(R32).
 
 Clocks
 ------
@@ -153,16 +153,16 @@ of each register's early and late arrival.
 ======================== ============================ ================= ================= ====
 Pin and group            Registers                    SS                FF                Run
 ======================== ============================ ================= ================= ====
-``clk``, head            2,148                        480.6 to 489.9 ps 309.8 to 317.5 ps R15
-``clk``, tiles           6,773 in each of 8           464.0 to 495.8 ps 290.5 to 313.0 ps R15
-``clk``, across column   every register               31.8 ps skew      27.0 ps skew      R15
-``clk``, inside a tile   6,773                        31.0 ps skew      21.6 ps skew      R15
-``reg_clk``, head        46                           71.2 ps (mean)    45.0 ps (mean)    R15
+``clk``, head            2,148                        451.6 to 465.7 ps 313.7 to 324.8 ps R32
+``clk``, tiles           6,773 in each of 8           407.5 to 469.8 ps 260.2 to 296.9 ps R32
+``clk``, across column   every register               62.3 ps skew      64.7 ps skew      R32
+``clk``, inside a tile   6,773                        61.2 ps skew      35.8 ps skew      R32
+``reg_clk``, head        46                           71.4 ps (mean)    44.7 ps (mean)    R32
 ======================== ============================ ================= ================= ====
 
 The limits are 595 ps of insertion at SS, 100 ps of skew across the column
-and 80 ps inside a tile. The clock pin slew is 22.8 ps at TT against 60 ps
-(R13).
+and 80 ps inside a tile. The clock pin slew at TT is 25.5 ps in the head
+and 52.3 ps in the tile, against 60 ps (R32).
 
 Clock-tree arcs of the timing view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,27 +178,25 @@ them. The views stage writes them again after ``write_timing_model``, which
 leaves a tile's own tree out of any arc whose register lies in a tile (the
 maximum read 292 ps against a minimum of 397 ps at the slow corner in R13).
 ``make check-clock-arcs`` compares them with flat timing of the same
-databases at every corner and allows 8 ps. With the corrected stage, the R13
-databases give these ``clk`` arcs.
+databases at every corner and allows 8 ps. The R32 databases give these
+``clk`` arcs.
 
 ====== ============== ============== ===================== =====================
 Corner Min (rise)     Max (rise)     Flat timing, earliest Flat timing, latest
 ====== ============== ============== ===================== =====================
-slow   397.3 ps       503.0 ps       397.3 ps              497.8 ps
-typ    312.2 ps       385.6 ps       312.2 ps              380.3 ps
-fast   263.1 ps       319.0 ps       263.1 ps              313.6 ps
+slow   396.9 ps       476.0 ps       393.2 ps              471.8 ps
+typ    307.2 ps       374.7 ps       303.4 ps              374.7 ps
+fast   256.2 ps       325.4 ps       252.3 ps              325.4 ps
 ====== ============== ============== ===================== =====================
 
-Where the earliest or the latest register lies in a tile, the arc reads
-about 5 ps above flat timing at every corner. The difference is on the nets
-from the trunk into the tiles, where the column's and the tiles' parasitics
-meet. Flat timing reads 8 fF on the net into tiles 6 and 7, and the views
-stage 18 fF (the column's wire and each tile's clock pin capacitance, which
-holds the tile's own wire). The insertion by register group (see
-`Clocks`_) is counted differently, and its ``BUFx4_ASAP7_75t_L`` driver adds
-about 8 ps. On the column of R16 (the same database as R15) the arcs read 451.8 to
-503.0 ps at SS, 346.2 to 385.6 ps at TT and 286.7 to 319.0 ps at FF (rise),
-against flat timing's 446.9 to 497.8, 341.2 to 381.3 and 281.5 to 318.5 ps.
+Where the earliest or the latest register lies in a tile, the arc reads up
+to 4 ps above flat timing. The difference is on the nets from the trunk into
+the tiles, where the column's and the tiles' parasitics meet: the views
+stage counts each tile's clock pin capacitance, which holds the tile's own
+wire, on top of the column's wire. The insertion by register group (see
+`Clocks`_) is counted differently, and its ``BUFx4_ASAP7_75t_L`` driver
+adds a few picoseconds. The ``reg_clk`` arcs equal flat timing (68.6 to
+74.4 ps at SS, 42.9 to 46.8 ps at FF, rise).
 
 Port timing
 -----------
@@ -260,9 +258,10 @@ the timing view, so the hand-off SDCs carry it as plain numbers. The
 reference's late arrival is added to the ``-max`` input delays and taken
 from the ``-max`` output delays, and its early arrival is used in the same
 way for ``-min``. The numbers depend on the corner, so read the hand-off SDC
-of the corner that you time. In R14 (the R13 column) the ``clk`` reference
-arrived at 446.0 ps late and 387.4 ps early at SS. Read alone with the
-hand-off netlist, timing view and SPEF, those files gave sign-off's slack.
+of the corner that you time. In R32 the ``clk`` reference arrived at
+488.8 ps late and 426.4 ps early at SS. Each file, read alone with the
+hand-off netlist, timing view and SPEF, is checked by ``make
+check-handoff``.
 
 For your registers this means:
 
@@ -277,33 +276,28 @@ For your registers this means:
 * Skew between your register and the reference comes out of these budgets.
   A register clocked before the reference gains setup and loses hold on a
   path into the column, and loses setup and gains hold on a path out of it.
-  Balance these registers to the head's registers (480.6 to 489.9 ps after
-  the ``clk`` pin at SS and 309.8 to 317.5 ps at FF, R15), or count the
+  Balance these registers to the head's registers (451.6 to 465.7 ps after
+  the ``clk`` pin at SS and 313.7 to 324.8 ps at FF, R32), or count the
   difference against the budgets.
 * The register port counts in the same way from the ``reg_clk`` reference,
-  whose mean is 71.2 ps at SS and 45.0 ps at FF (R15). With 2000 ps of a
+  whose mean is 71.4 ps at SS and 44.7 ps at FF (R32). With 2000 ps of a
   5000 ps period on each side, its skew matters little.
 
-Flat timing has counted from the same reference since R15, the head register
-nearest the head's mean. Before, it took the mean of every register, tile
-registers included, and read +0.2 ps of setup on a spine input of the R13
-column where the column's own sign-off read +68.2 ps. On the R15 column flat
-timing and the column's sign-off timing read the same worst slacks.
+Flat timing counts from the same reference, the head register nearest the
+head's mean, and reads the same worst slack as the column's sign-off.
 
-==================================== =============== ===============
-Figure                               R13             R15
-==================================== =============== ===============
-column sign-off, setup SS / hold FF  +68.2 / +7.1 ps +32.3 / +5.5 ps
-spine inputs, setup SS / hold FF     +68.2 / +19.6   +32.3 / +16.5
-spine outputs, setup SS / hold FF    +371.6 / +47.2  +373.0 / +47.2
-register port inputs, hold FF        +8.8 ps         +8.7 ps
-register port outputs, hold FF       +49.3 ps        +49.2 ps
-==================================== =============== ===============
+==================================== ===============
+Figure                               R32
+==================================== ===============
+column sign-off, setup SS / hold FF  +46.3 / +7.2 ps
+spine inputs, setup SS / hold FF     +46.3 / +15.3
+spine outputs, setup SS / hold FF    +134.7 / +49.9
+register port inputs, hold FF        +10.0 ps
+register port outputs, hold FF       +48.6 ps
+==================================== ===============
 
-The port rows are flat timing of each column with the R15 script. The spine
-inputs carry the column's thinnest setup margin, because the R15 head clock
-arrives later and widens their window under the derates. The R15 sign-off
-figures come from the timing checks alone.
+The port rows are flat timing (``make check-flat``). The spine inputs carry
+the column's thinnest setup margin.
 
 Resets
 ------
@@ -460,7 +454,7 @@ once the regulator has raised ``pwr_col_good``. A scan load leaves every
 register, the sequencer's included, at an arbitrary value, so apply a cold
 reset before functional use.
 
-``make check-scan`` runs on the final netlists (R13). It traces every chain
+``make check-scan`` runs on the final netlists (R32). It traces every chain
 through the netlist and fails when a chain is cut, forks, shares a flip-flop,
 runs on the wrong clock, leaves the head or its own tile, ends on the first
 stage of a synchronizer or exceeds 400 flip-flops, or when a flip-flop is on
@@ -469,8 +463,9 @@ Verilog, with both clocks in phase at 10 ns, and shifts an alternating load,
 zeros, ones and a hashed load through all 152 chains. Each output must
 reproduce its load after the traced length. ``pwr_col_enable``, every clamp
 and force-zero enable and the tile clock gate's enable must not change, and
-each tile's ``scan_enable`` must follow the port. It passed on R13: "152
-chains reproduce the alternating, zero and one loads after their lengths".
+each tile's ``scan_enable`` must follow the port. It passed on R32: "152
+chains reproduce the alternating, zero, one and hashed loads after their
+lengths".
 The cell models have no delay.
 
 After the hashed load the check drops ``scan_enable`` for one rising edge of
@@ -479,8 +474,8 @@ both clocks, with ``scan_mode`` held at 1, and then shifts the chains out
 ``scan_mode`` holds enabled, must load its D. A flip-flop behind an
 offset-line clock gate must load its D when the gate's enable is 1 before
 the edge, and hold otherwise. Every shifted-out bit must equal the value
-that its flip-flop captured. On R18, 44,778 of the 56,378 flip-flops loaded
-their D and 11,600 held.
+that its flip-flop captured. On R32, 46,228 of the 56,378 flip-flops loaded
+their D and 10,150 held.
 
 Known weaknesses and what was not run
 -------------------------------------
@@ -515,12 +510,12 @@ Known weaknesses and what was not run
   forces the tiles' outputs and state unknown while the rail is off, and
   with them the outputs of every column cell on ``VDD_COL`` (R20). It reads
   each cell's supply from the netlist with supply pins and finds 4,975 on
-  the R16 column (2,634 buffers, 1,392 hold buffers and 949 tie cells), none
+  the R32 column (2,633 buffers, 1,280 hold buffers and 949 tie cells), none
   of them in the head. It has no delays, reads no UPF, runs no scan mode and
   one seed, and nothing watches the force-zero of the nets into tile 0.
 * ``make check-clock-arcs`` allows 8 ps between the timing view's clock-tree
-  arcs and flat timing, and the arcs read about 5 ps above flat timing where
-  the extreme register lies in a tile (R13).
+  arcs and flat timing, and the arcs read up to 4 ps above flat timing where
+  the extreme register lies in a tile (R32).
 * The netlist scan simulation captures once, from one hashed load, at the
   shift period and without delays. It reads each offset-line clock gate's
   enable from the netlist, so it shows that the gates obey their enables but
@@ -533,23 +528,21 @@ Known weaknesses and what was not run
   600 MHz or stops. Survivor 7, the column clock gate's ``scan_mode`` term
   stuck at 0, is now the bad input on which ``make check-scan`` is seen to
   fail.
-* Hold at FF is thin. The tile reads +4.7 ps at sign-off (R10), and flat
-  timing of the R15 column reads +5.5 ps at worst and +7.2 ps from tile 0
-  into the head.
-* One clean ``make signoff`` (R16, commit 101ac9b) gave SIGNOFF PASS on
-  both levels, and every own check passed but ``make check-handoff``, which
-  failed on a race in its own make recipe. Fixed, it passed on the same
-  build. A whole clean run with the fix has not been made.
+* Hold at FF is thin. The tile reads +1.9 ps at sign-off, and flat timing
+  of the column reads +3.3 ps at worst and +10.6 ps from tile 0 into the
+  head (R32).
+* The tiles' ``scan_enable`` pins read 420 to 700 ps of slew, from the one
+  scan enable net down the west channel. Sign-off's ``electrical`` check does
+  not count a hardened block's pins, and they were not judged against the
+  tile view's input tables. Shift runs at 100 MHz.
 
-Changes after release 1.1
--------------------------
+Changes from release 1.1
+------------------------
 
-Everything above describes release 1.1 (commit b838a7b). The main branch
-changes the following for an integrator, and is not yet signed off at the
-column:
+Release 2.0 (commit ada4fbe) changes the following for an integrator.
 
 ======================== ============================ ============================
-Item                     Release 1.1                  Main branch
+Item                     Release 1.1                  Release 2.0
 ======================== ============================ ============================
 tile die                 148.61 x 63.72 um            148.61 x 58.86 um
 tile pins                as placed                    same edges and x positions;
@@ -561,21 +554,20 @@ tile hop inputs, min     -28 ps (-48 ps on the up     0 ps
 input delay              bus)
 tile hop outputs, min    -30 ps                       -30 ps
 output delay
-tile power, workload     18.67 mW                     16.643 mW (R31)
-tile clock skew, SS      31.0 ps                      61.4 ps (R31)
+tile power, workload     18.67 mW                     16.643 mW
+column power, workload   163.2 mW                     147.32 mW
+tile clock skew, SS      31.0 ps                      61.4 ps
 head branch cells        LVT                          SLVT, set by the column's
-                                                      ECO stage (R30)
+                                                      ECO stage
+power intent             ports on the domain default  every port given its supply;
+                         (``VDD_COL``), clamps not    the head's clamps named as
+                         named                        the tile 0 isolation
 ======================== ============================ ============================
 
 The column's bump rows follow from its height (``signoff/xeq_column.bumps.toml``).
-The tile's timing views are written as before, one corner a session. The
-column's views and hand-off set at the new outline were built on the
-development builds of R30 (``make handoff``); the clock-tree arcs, IR drop
-and flat timing of the signed-off column are not yet recorded from a clean
-run. On R30's build B the head's registers are clocked 6.8 ps after the
-tiles' at SS and 35.1 ps after at FF (flat timing's mean arrivals), against
-the balance of release 1.1, so a path from a tile's registers into the head
-has more hold margin at FF and a path from the head into tile 0 less; flat
-timing read at least +10.6 ps of hold at FF at every boundary. Tile
-``scan_enable`` pins read 420 to 700 ps of slew on that build, from the one
-scan enable net down the west channel.
+The head's registers are clocked after the tiles' (by 6.8 ps at SS and
+35.1 ps at FF in flat timing's mean arrivals on R30's build B, whose layout
+R32 repeats), where release 1.1 balanced them, so a path from a tile's
+registers into the head has more hold margin at FF and a path from the head
+into tile 0 less. Flat timing reads at least +10.6 ps of hold at FF at every
+boundary (R32).

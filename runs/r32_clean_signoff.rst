@@ -112,3 +112,26 @@ against the sequencer.
 
 The layout is the one of R30 build B after the ECO
 (``runs/r32_column_final.png``, drawn from this run's final DEF).
+
+Release 2.0
+-----------
+
+After commit ada4fbe (this run's figures in ``runs/signoff.csv``, and the
+pending rows that it closed removed), the clone was checked out at ada4fbe,
+which changes no stage's inputs, and moved beside the locked limits so that
+the lock is compared. ``signoff run --release -j 8`` then ran on each
+level with its own ``--out``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS xeq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS xeq_column: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 2.0 is commit ada4fbe. The own ``check-floorplan`` still fails on
+the tile's utilization, and the bus delay cell target is missed; both stay
+in ``signoff/pending``, which sign-off's lock compares with the locked list.

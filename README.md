@@ -8,9 +8,9 @@ fixed arrival cycle for every source and destination. The tiles sit on a
 switched rail (`VDD_COL`), and the head (`VDD`) sequences its power, clamps
 its outputs and holds the configuration behind a register port.
 
-<img src="runs/r16_column_floorplan.png" alt="Column floorplan" height="600">
+<img src="runs/r32_column_final.png" alt="Column floorplan" height="600">
 
-The routed column of R16, drawn by `make column-picture`: the head (amber)
+The routed column of R32 (release 2.0), drawn by `make column-picture`: the head (amber)
 at the top, the eight tiles (blue) from `u_tile_0` under the head down to
 `u_tile_7`, and the channels (white, their cells in grey) beside, between and
 below them. The clock trunk is red: its buffers are the squares in the
@@ -21,46 +21,44 @@ dark grey on `VSS`.
 
 ## Targets and results
 
-The signed-off release is still 1.1 (commit b838a7b, see Status). The release
-table below gives its figures, from one `make signoff` in a clean clone of
-commit d64303f (R21). The main branch carries the hold budget recovery.
-Its tile gave SIGNOFF PASS in the clean run of commit f61430a (R31). Its
-column is built and judged on development builds (R30); the clean run's
-column had not finished at this commit, and release 2.0 is not declared.
-
-Hold budget recovery, this job's own targets beside the locked limits:
-
-| Figure | Release 1.1 (R21) | Target | Now | Run |
-|---|---|---|---|---|
-| Tile hold buffers and delay cells | 9,322 | at most 4,661 | 2,680 (met) | R31 |
-| Bus port buffers made delay cells | 1,980 | at most 990 | 1,584 (missed; 1,204 with the stock tree, R24) | R31 |
-| Tile routed cells | 31,111 | at most 26,000 | 24,098 (met) | R31 |
-| Tile power on the workload | 18.67 mW | at least 5% lower | 16.643 mW, 10.9% lower (met) | R31 |
-| Column power on the workload | 163.2 mW | at least 4% lower | 147.32 mW, 9.7% lower (met) | R30 build B |
-| Tile utilization and aspect | 52.6%, 2.33:1 | 51 to 53%, 2.4 to 2.6:1 | aspect 2.52:1 die (met); utilization 51.0% by sign-off but 50.7% by `check-floorplan`, below 51% (missed: the smaller tree left the outline of R24 slightly large) | R31 |
-| Flat hold at FF, every boundary | +7.2 ps worst | at least 0 ps | +10.6 ps, tile 0 to head (met); at least +52.3 ps between tiles; `check-flat` PASS at SS and FF | R31 |
-
-Release 1.1:
+**Release 2.0 is the signed-off release: commit ada4fbe**, from one `make
+signoff` in a clean clone of commit 6ac96d3 (R32), whose figures ada4fbe
+records in `runs/signoff.csv`. Release 1.1 (commit b838a7b) is the one
+before it. Release 2.0 carries the hold budget recovery: a smaller tile
+(8,747 um2 against 9,469) with a lighter clock tree, and 10.9% less tile
+power and 9.7% less column power on the workload.
 
 | Target | Limit | Tile | Column |
 |---|---|---|---|
-| Exchange clock at SS (0.63 V, 100 C) | 1.0 GHz, slack >= 0 | setup +57.4 ps, hold +28.2 ps | setup +32.3 ps, hold +25.1 ps; flat the same |
-| Hold at FF | >= 0 | +4.7 ps | +5.5 ps; flat +5.5 ps, head to tile 0 +69.0 ps, tile 0 to head +7.2 ps, tile 3 to 4 +90.5 ps |
+| Exchange clock at SS (0.63 V, 100 C) | 1.0 GHz, slack >= 0 | setup +75.3 ps, hold +19.1 ps | setup +46.3 ps, hold +26.0 ps; flat setup +46.3 ps, hold +21.7 ps |
+| Hold at FF | >= 0 | +1.9 ps | +7.2 ps; flat +3.3 ps, head to tile 0 +70.6 ps, tile 0 to head +10.6 ps, tiles 3 and 4 +52.3 ps |
 | Throughput, each direction | >= 1020 Gb/s | | 1024 Gb/s up, 1024 Gb/s down (bench) |
 | Down path, spine to farthest port, offset 0 | <= 12 cycles | | 11 cycles (bench, R04) |
-| Clock insertion at SS | <= 595 ps | 169.6 to 210.8 ps (view) | flat 480.6 to 489.9 ps at head registers, 464.0 to 495.8 ps at tile registers |
-| Clock skew at SS | 80 ps tile, 100 ps column | 31.0 ps | flat 31.8 ps across the column, 31.0 ps inside each tile |
-| Static IR drop at the workload's power | 0.4% tile, 2.0% column | 0.33% | 0.94% VDD_COL, 1.64% VSS, 0.57% VDD |
-| Clock pin slew at TT | <= 60 ps | 22.1 ps | 22.5 ps |
-| Power on the workload | | 18.67 mW | 163.2 mW |
-| SLVT share | <= 32% | 0.2% | 0.2% (head) |
+| Clock insertion at SS | <= 595 ps | 206.9 ps mean (sign-off) | flat 451.6 to 465.7 ps at head registers, 407.5 to 469.8 ps at tile registers |
+| Clock skew at SS | 80 ps tile, 100 ps column | 61.4 ps | flat 62.3 ps across the column, 61.2 ps inside each tile |
+| Static IR drop at the workload's power | 0.4% tile, 2.0% column | 0.28% | 1.02% VDD_COL, 1.74% VSS, 0.68% VDD |
+| Clock pin slew at TT | <= 60 ps | 52.3 ps | 25.5 ps |
+| Power on the workload | | 16.643 mW | 147.32 mW |
+| SLVT share | <= 32% | 0.0% | 0.2% (head) |
 | Scan chains | <= 400 flops, one domain | 18 chains, <= 377 | 8 head chains; 152 in all, <= 377 |
-| Die area (outline goal) | 9,500 um2 tile, 98,500 um2 column | 9,469.3 um2 | 98,179.2 um2 |
-| Cells | | 16,855 synthesized, 31,111 routed | head 7,763 synthesized, 16,696 placed outside the tiles |
-| Routing layers | tile M1 to M6, column up to M7 | M2 to M6 | M2 to M7, power on M8 and M9 |
+| Die area (outline goal) | 9,500 um2 tile, 98,500 um2 column | 8,747.1 um2 | 86,713 um2 |
+| Cells | | 16,855 synthesized, 24,098 routed | head 7,763 synthesized; 13,469 in the head and 4,862 in the channels, routed |
+| Routing layers | tile M1 to M6, column up to M7 | signals and supply within M6 | signals within M7, power on M8 and M9 |
 | DRC, LVS | clean | 0, clean | 0, clean (tiles traced to their pins) |
 | Mutants | signoff's bars | 96.7%, 90% control | 90%, 95% control |
 | Coverage | 90% lines and branches | 100%, 100% | 98.5%, 98.2% |
+
+All figures are from R32. The hold budget recovery's own targets:
+
+| Figure | Release 1.1 (R21) | Target | Release 2.0 (R32) |
+|---|---|---|---|
+| Tile hold buffers and delay cells | 9,322 | at most 4,661 | 2,680 (met) |
+| Bus port buffers made delay cells | 1,980 | at most 990 | 1,584 (missed; 1,204 with the stock tree, R24) |
+| Tile routed cells | 31,111 | at most 26,000 | 24,098 (met) |
+| Tile power on the workload | 18.67 mW | at least 5% lower | 16.643 mW, 10.9% lower (met) |
+| Column power on the workload | 163.2 mW | at least 4% lower | 147.32 mW, 9.7% lower (met) |
+| Tile utilization and aspect | 52.6%, 2.33:1 | 51 to 53%, 2.4 to 2.6:1 | aspect 2.52:1 die (met); utilization 51.0% by sign-off but 50.7% by `check-floorplan` (missed: the smaller tree left the outline of R24 slightly large) |
+| Flat hold at FF, every boundary | +7.2 ps worst | at least 0 ps | +10.6 ps, tile 0 to head (met); at least +52.3 ps between tiles |
 
 ## Documents
 
@@ -109,96 +107,71 @@ case), `signoff run --early` on the placed tile and the synthesized column,
 and the SLVT share and after-reset unknown checks. It took 16 minutes (933 s)
 here, in a clean clone of commit c2a8d37 with an empty HOME. The full
 sign-off of every level is `make signoff`, which runs outside CI. It took
-about 100 minutes at release 1.1 (R21); at the new outline it takes about
-three hours (R31: tile-final 61 minutes, the column's detailed route 43).
+about 100 minutes at release 1.1 (R21) and 118 minutes at release 2.0
+(R32, with nothing else on the machine; about three hours with development
+builds beside it, R31).
 
 ## Status
 
-**Release 1.1 is the signed-off release: commit b838a7b.** The tags `v1.0`
-and `v1.1` may be missing from a clone, so the commit is what records a
-release. At b838a7b, on the build of R21, `signoff run --release` gave SIGNOFF
-PASS on `xeq_tile` (28 checks) and `xeq_column` (30 checks). To build it,
-check out b838a7b in a fresh clone and run `make signoff`, which rebuilds
-both levels from the committed files in about 100 minutes.
+**Release 2.0 is the signed-off release: commit ada4fbe.** At ada4fbe, on
+the build of R32 (a clean `make signoff` of commit 6ac96d3, whose stage
+inputs ada4fbe leaves unchanged), `signoff run --release` gave SIGNOFF PASS
+on `xeq_tile` (28 checks) and `xeq_column` (30 checks). The tags
+`v1.0`, `v1.1` and `v2.0` may be missing from a clone, so the commit is what
+records a release. The project's own scripts pass on that build but
+`check-floorplan`, which fails on the tile's utilization (50.7% against 51%
+to 53%), a target that stays open in `signoff/pending` with the bus delay
+cells. To build it, check out ada4fbe in a fresh clone and run
+`make signoff`, which rebuilds both levels from the committed files in about
+two hours (R32: 118 minutes, with nothing else on the machine). Release 1.1
+is commit b838a7b, built the same way in about 100 minutes.
 
-The main branch carries the hold budget recovery, which is **not signed off
-at the column yet**, and `signoff/pending` lists what is open.
+Closed in release 2.0 (R32, on top of release 1.1):
 
-Done on the main branch:
-
-- The hop hold budget comes from flat timing of the built column (R23): at
-  most 0.4 ps between neighbouring tiles' mean arrivals and 5.6 ps of trunk
-  derate a side below their parting point (tiles 3 and 4, SS). Every hop
-  input takes a minimum input delay of 0 ps (was -28 ps and -48 ps), and
-  the outputs keep -30 ps. Both buses were measured in both directions at
-  every boundary (`make hop-budget`).
-- The tile's hold repair margins come from two measured differences (R22,
-  `make hold-margins`): 1 ps after the tree and 8 ps at global route.
-- The tile is 148.61 x 58.86 um (8,747 um2) in a tile pitch of 60.48 um,
-  51.0% utilized. Its clock tree clusters at most 24 flops within 40 um and
-  has no dummy loads (R29, in the flow since b23902b): 962 tree cells
-  against 1,686, and 16.643 mW on the workload against 18.67 mW at release
-  1.1. Its skew rose from 37.2 ps to 61.4 ps (limit 80 ps), and the
-  specification's skew budget gives the tile tree 65 ps of the column's 100.
-- **`xeq_tile` gives SIGNOFF PASS** in the clean run of commit f61430a
-  (R31, `make signoff` in a fresh clone, `--record`): 26 checks passed;
-  lock, frozen, macros, antenna, rebuilt, levels, faults and record not
-  applicable. Setup +75.3 ps at SS, hold +1.9 ps at FF, 16.643 mW, cell area
-  4,318 um2, 24,098 cells.
-- The column keeps the default routing rules: the head branch's spacing
-  rule closed tile 0 to head (+5.1 ps at FF, measured on R28's database) but
-  made the detailed route take 146 minutes, against 43 without it (R30).
-  Instead the tree stage repairs hold a second time with 51.5 ps more margin
-  on the 1,057 head registers that tile 0 feeds (the estimate-to-extraction
-  difference of R26), with scan enable held, and a scripted ECO stage
-  (`flow/column/eco.tcl`) on the routed and extracted column swaps threshold
-  voltages only, so nothing is routed again: the head branch to SLVT to
-  bring the head's registers back towards the tiles' (gap from -61.3 to
-  -13.1 ps at SS and -50.8 to -35.0 ps at FF), the drivers of nets near the
-  slew limit to SLVT, and head cells on paths still missing hold to RVT.
-- In the clean run of f61430a (R31) the column's own checks on the final
-  databases passed `check-handoff`, `check-powercycle`, `check-reset-x`,
-  `check-slvt`, `check-flat` (tile 0 to head +10.6 ps of hold at FF, worst
-  flat hold +3.3 ps, skew across the column 64.7 ps at FF), `check-clock-arcs`,
-  `check-channels` and `check-bumps`. `check-scan` stopped because its
-  chain trace could not tell one force-zero gate's enable (a gate on the
-  root of a repaired enable tree); commit 3b99573 counts gate inputs through
-  buffers, and the trace then passes on R31's netlists. Its shift and capture
-  simulations, and `check-faults`, whose scan fault cases stopped on the same
-  trace, have not run with the fix. `check-floorplan` failed on the tile's
-  utilization, 50.7% against 51% to 53%.
-- On the column of R30 build B (the flow of f61430a), flat timing read
-  tile 0 to head at +10.6 ps of hold at FF (-5.8 ps before the branch ECO),
-  every tile boundary at least +52.3 ps and head to tile 0 at least
-  +99.8 ps at SS. The column's own timing read setup +46.4 ps at SS and hold
-  +7.2 ps at FF in every mode. Its sign-off passed every check that ended
-  but `electrical`: 8 loads of one 96-load net at 322.5 ps of slew against
-  320 ps (`levels` and `record` failed too, on that build's copy of an
-  unrecorded tile report and on the figures that moved). It draws 147.32 mW
-  on the workload, IR drop 1.74% (limit 2.0%). Commit c9fc7e6 adds the slew
-  step to the ECO; on build B with it, `signoff run --only
-  electrical,slack` passed both (19 of 19 and 45 of 45 items). The full
-  column sign-off has not run on it.
+- The hold budget recovery. The hop hold budget comes from flat timing of
+  the built column (R23): every hop input takes a minimum input delay of
+  0 ps (was -28 ps and -48 ps), and the outputs keep -30 ps. The tile's hold
+  repair margins come from two measured differences (R22): 1 ps after the
+  tree and 8 ps at global route. The tile is 148.61 x 58.86 um (8,747 um2)
+  in a tile pitch of 60.48 um. Its clock tree clusters at most 24 flops
+  within 40 um and has no dummy loads (R29): 962 tree cells against 1,686,
+  and skew 61.4 ps (limit 80 ps), for which the specification's skew budget
+  gives the tile tree 65 ps of the column's 100.
+- The column keeps the default routing rules. The tree stage repairs hold a
+  second time with 51.5 ps more margin on the 1,057 head registers that
+  tile 0 feeds, with scan enable held, and a scripted ECO stage
+  (`flow/column/eco.tcl`) on the routed and extracted column swaps
+  threshold voltages only: the head branch to SLVT, the drivers of nets near
+  the slew limit to SLVT, and head cells on paths still missing hold to RVT
+  (R30).
+- Every own check passes on R32's final databases but `check-floorplan`
+  (below): `check-handoff`, `check-scan`, `check-powercycle`,
+  `check-reset-x`, `check-slvt`, `check-flat`, `check-clock-arcs`,
+  `check-channels`, `check-bumps`, and `check-faults`, where each check
+  fails on its own bad input (at c6f31c8, in the same clone with nothing
+  rebuilt, R32).
+- The power intent gives every port its supply: the head's ports on `VDD`
+  and the processor and tile scan ports on `VDD_COL`, as the layout places
+  their buffers, and it names the head's 1,057 clamps as the isolation of
+  tile 0's outputs (R32). `make check-handoff` holds both UPF files to the
+  netlist with supply pins, and fails on the earlier column file
+  (`fault-handoff-upf-ports`).
+- The interface and integration notes state the clock limit (`clk` faster
+  than `reg_clk` while the sequencer is outside `OFF`), the resets' least
+  pulse and overlap, and the outputs' state after a power-up.
 - CI (`.ci/run`, which runs `make ci`) passed in a clean clone of commit
-  c2a8d37 with an empty HOME in 933 s; nothing that CI runs has changed
-  since.
-- `make tile-picture` draws the tile's placement by function
-  (`runs/r21_tile_function.png`, `runs/r24_tile_function.png`,
-  `runs/r30_tile_function.png`).
+  c2a8d37 with an empty HOME in 933 s, and on the landing of commit a60e47d
+  in 1,666 s.
 
 Open:
 
-- The column at the new outline is not signed off, and no release 2.0 is
-  declared. The clean run of f61430a (R31) signed off the tile; its
-  column sign-off failed only `electrical`, as build B's did (27 checks
-  passed; 147.32 mW), so a clean
-  run of c9fc7e6 or later is needed, then `--record`, `signoff run
-  --release` on both levels and the tag `v2.0`. A clean `make signoff`
-  takes about three hours here (tile 61 minutes, column route 43).
-- The tile's utilization is 50.7% by `check-floorplan` against 51% to 53%;
-  the outline of R24 was not drawn again for the smaller tree.
-- `check-scan` and `check-faults` have not passed since the trace fix
-  (3b99573); see above.
+- The tile's utilization is 50.7% by `check-floorplan` against 51% to 53%
+  (51.0% by sign-off); the outline of R24 was not drawn again for the
+  smaller tree of R29 (`signoff/pending`).
+- 1,584 bus port buffers are delay cells, against at most 990 (missed after
+  three attempts, `signoff/pending`). The tile's own input check needs about
+  20 ps at FF at a minimum input delay of 0 ps, more than a port buffer
+  gives, and the tree of R29 spreads the registers more.
 - The head is still 35 ps later than the tiles at FF after the branch ECO;
   the extra hold margin behind tile 0 covers it, at the cost of 1,751 hold
   cells in the head (R30 build B).
@@ -206,10 +179,6 @@ Open:
   column (the one scan enable net down the west channel, R30). Sign-off's
   `electrical` check does not count them, and they were not judged against
   the tile view's input tables.
-- 1,584 bus port buffers are delay cells, against at most 990. The tile's own
-  input check needs about 20 ps at FF at a minimum input delay of 0 ps, more
-  than a port buffer gives, and the tree of R29 spreads the registers more.
-- `runs/signoff.csv` still holds release 1.1's figures.
 - `signoff run --only power,ir` cannot judge the first grid before routing:
   it extracts from routes and stopped with "extraction found no routed net"
   on the placed tile, so the R19 case was judged on the routed tile.
@@ -254,12 +223,12 @@ Closed in release 1.1, at commit b838a7b (run R21):
 - The specification gives the cells that this RTL has at `OFFSET_DEPTH` 14
   and how the routed tile's 31,111 cells divide.
 
-Release 1.1's own weaknesses still stand:
+Known weaknesses:
 
-- Hold at FF is thin at both levels: +4.7 ps in the tile and +5.5 ps at the
-  column (R16). The head's later clock took the tile 0 to head hold at FF
-  from +49.2 ps to +7.2 ps (R15). A hold ECO on the routed tile gained
-  nothing and stays out of the build (R11).
+- Hold at FF is thin: +1.9 ps in the tile and +7.2 ps at the column, and
+  flat timing reads +3.3 ps at worst and +10.6 ps from tile 0 into the head
+  (R32). A hold ECO on the routed tile of release 1.1 gained nothing and
+  stays out of the build (R11).
 - Mutant survivors 6 and 29 (an inverted entry clock in tiles 1 and 6) are
   not visible at the ports, and survivor 108 (a shortened `STOP` wait) is
   equivalent at the ports within the specified clocks (R11).
