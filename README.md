@@ -104,8 +104,8 @@ CI runs `.ci/run`, which calls `make ci`: `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the tile flow through
 placement with its floorplan and scan check (and that check's bad-input
 case), `signoff run --early` on the placed tile and the synthesized column,
-and the SLVT share and after-reset unknown checks. It took 16 minutes (933 s)
-here, in a clean clone of commit c2a8d37 with an empty HOME. The full
+and the SLVT share and after-reset unknown checks. It took 15 minutes (911 s)
+here, in a clean clone of commit 8e5f868 with an empty HOME. The full
 sign-off of every level is `make signoff`, which runs outside CI. It took
 about 100 minutes at release 1.1 (R21) and 118 minutes at release 2.0
 (R32, with nothing else on the machine; about three hours with development
@@ -160,8 +160,7 @@ Closed in release 2.0 (R32, on top of release 1.1):
   than `reg_clk` while the sequencer is outside `OFF`), the resets' least
   pulse and overlap, and the outputs' state after a power-up.
 - CI (`.ci/run`, which runs `make ci`) passed in a clean clone of commit
-  c2a8d37 with an empty HOME in 933 s, and on the landing of commit a60e47d
-  in 1,666 s.
+  8e5f868 with an empty HOME in 911 s.
 
 Open:
 
