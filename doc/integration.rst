@@ -315,8 +315,8 @@ Both together       Cold start. Every register is reset, ``pwr_col_enable`` is 0
                     their clock running. A column that was on restarts when ``rst_n`` ends,
                     with the last written offset, and is live about 60 cycles after ``rst_n``
                     rises. An offset written during the reset is copied first, which adds up
-                    to seven ``reg_clk`` cycles, and a second write during that copy adds
-                    seven more.
+                    to nine cycles of each clock, and a second write during that copy adds
+                    as much again.
 ``reg_rst_n`` alone Register port reset. ``offset_refused`` and ``power_fault`` are cleared, and
                     the sequencer, ``POWER_CONTROL`` and ``COLUMN_OFFSET`` keep their values.
 =================== ===========================================================================
@@ -368,7 +368,7 @@ Powering up
    nets into tile 0 to zero, enables the tile clock through a synchronizer,
    holds the tiles in reset and loads the offset already copied into the
    exchange domain as the active offset.
-   After 16 ``clk`` cycles of reset with no offset write pending it releases
+   After 16 ``clk`` cycles of reset with no offset copy pending it releases
    the reset, and tile ``t`` leaves reset ``t + 1`` cycles later, so the
    farthest tile (tile 7) leaves it 8 cycles after the head. The clamps open
    40 cycles after the release.

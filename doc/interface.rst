@@ -201,8 +201,9 @@ Field              Meaning
 ``power_state``    sequencer state, encoded as in `Power sequencing`_
 ``column_live``    the tiles are out of reset and the clamps are open
 ``power_good``     ``pwr_col_good`` after its synchronizer
-``offset_busy``    a value written to ``COLUMN_OFFSET`` is waiting for or in its copy into the
-                   exchange domain (the load at a start does not set it)
+``offset_busy``    a value written to ``COLUMN_OFFSET``, or the reset value after a cold start,
+                   is waiting for or in its copy into the exchange domain (the load at a start
+                   does not set it)
 ``offset_refused`` the last write to ``COLUMN_OFFSET`` was refused
 ``power_fault``    ``pwr_col_good`` fell while the column was starting or on; cleared by a write
                    of 1 to ``power_request``
@@ -239,7 +240,7 @@ exchange domain:
    clock and holds the tiles in reset. The copy of ``COLUMN_OFFSET`` in the
    exchange domain is loaded as the active offset.
 #. The tile reset is released once it has been held for 16 cycles with no
-   offset write waiting or being copied, so a write during the hold
+   offset copy waiting or in progress, so a write during the hold
    lengthens it. A write of a new value acknowledged before ``rst_n`` rises, or before the
    write of 1 to ``power_request``, is the active offset when the tiles leave
    reset. A write during a start takes effect at that start or at the next
@@ -308,8 +309,8 @@ Both together       Cold start. Every register is reset. ``power_request`` and `
                     ``rst_n`` ends, a column that was on restarts as in `Power sequencing`_,
                     with the offset last written to ``COLUMN_OFFSET`` as the active offset,
                     and is live about 60 cycles after ``rst_n`` rises. An offset written during
-                    the reset is copied first, which adds up to seven ``reg_clk`` cycles, and
-                    a second write during that copy adds seven more.
+                    the reset is copied first, which adds up to nine cycles of each clock, and
+                    a second write during that copy adds as much again.
 ``reg_rst_n`` alone Register-port reset. The port stops accepting requests and ``reg_ack`` and
                     ``reg_rdata`` are 0. ``offset_refused`` and ``power_fault`` are cleared. The
                     sequencer, ``power_request``, ``COLUMN_OFFSET`` and the active offset keep
